@@ -1,0 +1,480 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import langresse_model as model  # noqa: E402
+
+LEADING_IDLE_EDGES = 800
+IDLE_MAX = 0xFFFF
+END_MARK = "FFFFF"
+
+
+# Case assembly
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.config = []
+        self.entries = []
+        self.model_words = []
+        self.frames = 0
+        self.dropped_frames = 0
+        self.input_words = 0
+        self.idle_edges = 0
+        self.idle(LEADING_IDLE_EDGES)
+
+    def write_register(self, address, data):
+        self.config.append((address, data))
+
+    def idle(self, edges):
+        if edges <= 0:
+            return
+        self.idle_edges += edges
+        if self.entries and self.entries[-1][0] == "idle":
+            self.entries[-1] = ("idle", self.entries[-1][1] + edges)
+        else:
+            self.entries.append(("idle", edges))
+
+    def send(self, words, seen=True):
+        for word in words:
+            self.entries.append(("word", word))
+        self.input_words += len(words)
+        if seen:
+            self.model_words += words
+
+    def frame(self, front, back, field=0, line_gap=0, pixel_gap=0, seen=True, edit=None):
+        # Send the lines and the frame end code
+        lines = frame_lines(front, back, field)
+        if edit is not None:
+            edit(lines)
+        for number, line in enumerate(lines):
+            if number and line_gap:
+                self.idle(line_gap)
+            if pixel_gap:
+                self.send_with_gaps(line, pixel_gap, seen)
+            else:
+                self.send(line, seen)
+        self.send(model.code_words(field, 1, 0) + model.code_words(field, 1, 1), seen)
+        if seen:
+            self.frames += 1
+        else:
+            self.dropped_frames += 1
+
+    def send_with_gaps(self, words, gap, seen):
+        # Insert idle edges every 37 words to exercise pix_in_valid
+        for start in range(0, len(words), 37):
+            if start:
+                self.idle(gap)
+            self.send(words[start:start + 37], seen)
+
+    def blanking(self, width, minimal=False):
+        edges = max(2 * (width + 8) + 200, 1200)
+        if not minimal:
+            edges = edges * 3 // 2 + 200
+        self.idle(edges)
+
+    def write(self, directory, radius):
+        output = model.run(self.config, self.model_words, radius)
+        with open(os.path.join(directory, self.name + ".cfg"), "w") as handle:
+            for address, data in self.config:
+                handle.write(f"{address:02X}{data:04X}\n")
+        with open(os.path.join(directory, self.name + ".in"), "w") as handle:
+            for kind, value in self.entries:
+                if kind == "word":
+                    handle.write(f"1{value:04X}\n")
+                    continue
+                while value > 0:
+                    chunk = min(value, IDLE_MAX)
+                    handle.write(f"0{chunk:04X}\n")
+                    value -= chunk
+            handle.write(END_MARK + "\n")
+        with open(os.path.join(directory, self.name + ".out"), "w") as handle:
+            for word in output:
+                handle.write(f"{word:04X}\n")
+            handle.write(END_MARK + "\n")
+        return output
+
+
+def frame_lines(front, back, field=0):
+    lines = []
+    for front_row, back_row in zip(front, back):
+        words = model.code_words(field, 0, 0)
+        words += [int(f) << 8 | int(b) for f, b in zip(front_row, back_row)]
+        words += model.code_words(field, 0, 1)
+        lines.append(words)
+    return lines
+
+
+# Image building
+
+def to_pixels(image):
+    return np.clip(np.rint(image), 1, 254).astype(np.int64)
+
+
+def sheet(front_ink, back_ink, shift_x, shift_y, white_front, white_back, bleed, rng, noise=2):
+    # Back pixel (yb, xb) sees the paper at (yb - shift_y, W - 1 - xb + shift_x)
+    height, width = front_ink.shape
+    front = white_front - front_ink - bleed * back_ink
+    rows = np.arange(height)[:, None] - shift_y
+    columns = width - 1 - np.arange(width)[None, :] + shift_x
+    inside = (rows >= 0) & (rows < height) & (columns >= 0) & (columns < width)
+    rows = np.clip(rows, 0, height - 1)
+    columns = np.clip(columns, 0, width - 1)
+    back_ink_seen = np.where(inside, back_ink[rows, columns], 0.0)
+    front_ink_seen = np.where(inside, front_ink[rows, columns], 0.0)
+    back = white_back - back_ink_seen - bleed * front_ink_seen
+    if noise:
+        front = front + rng.integers(-noise, noise + 1, size=front.shape)
+        back = back + rng.integers(-noise, noise + 1, size=back.shape)
+    return to_pixels(front), to_pixels(back)
+
+
+BAYER = np.array([[0, 8, 2, 10], [12, 4, 14, 6], [3, 11, 1, 9], [15, 7, 13, 5]]) / 16.0
+
+
+def halftone(level, strength):
+    # Ordered dither of a coverage map in 0..1
+    height, width = level.shape
+    threshold = np.tile(BAYER, (height // 4 + 1, width // 4 + 1))[:height, :width]
+    return np.where(level > threshold, float(strength), 0.0)
+
+
+def block_mask(height, width, size, row_offset=0):
+    rows = (np.arange(height)[:, None] + row_offset) // size
+    columns = np.arange(width)[None, :] // size
+    return (rows + columns) % 2 == 1
+
+
+# Plain small frames
+
+def plain_frame(height, width, rng, shift_x=2, shift_y=0, row_offset=0):
+    mask = block_mask(height, width, 16, row_offset)
+    level = rng.uniform(0.2, 0.8, size=(height, width))
+    front_ink = np.where(mask, halftone(level, 170), 0.0)
+    back_ink = np.where(~mask, halftone(level[:, ::-1], 160), 0.0)
+    return sheet(front_ink, back_ink, shift_x, shift_y, 238, 234, 0.07, rng)
+
+
+def build_small(rng, name="small"):
+    case = Case(name)
+    for number in range(2):
+        front, back = plain_frame(8, 64, rng, row_offset=8 * number)
+        case.frame(front, back, line_gap=24, pixel_gap=3)
+        case.blanking(64)
+    return case
+
+
+def build_resets(rng):
+    return build_small(rng, "resets")
+
+
+def build_bist(rng):
+    return build_small(rng, "bist")
+
+
+# Power virus
+
+def build_workload(rng):
+    # Halftone on both faces in a checkerboard, so each face has blank paper where the other is dark
+    case = Case("workload")
+    case.write_register(model.REGISTER_LMS_STEP, 0x0008)
+    width = 256
+    height = 32
+    for number in range(4):
+        mask = block_mask(height, width, 24, 12 * number)
+        level = 0.35 + 0.3 * rng.random((height, width))
+        front_ink = np.where(mask, halftone(level, 180), 0.0)
+        back_ink = np.where(~mask, halftone(level[::-1], 175), 0.0)
+        front, back = sheet(front_ink, back_ink, 3, 1, 238, 236, 0.06, rng)
+        case.frame(front, back)
+        case.blanking(width)
+    return case
+
+
+# Sustained rate
+
+# Add idle words to the eight code words, because at the pair rate the window lead needs 16 word times between lines
+MINIMUM_LINE_GAP = 8
+
+
+def build_throughput(rng):
+    case = Case("throughput")
+    width = 256
+    height = 16
+    for number in range(3):
+        front, back = plain_frame(height, width, rng, row_offset=5 * number)
+        case.frame(front, back, line_gap=MINIMUM_LINE_GAP)
+        case.blanking(width, minimal=True)
+    return case
+
+
+# Latency and coefficient timing
+
+def build_latency(rng):
+    # The front ramp stays far below the default paper white, so it leaves unchanged
+    case = Case("latency")
+    case.write_register(model.REGISTER_LMS_STEP, 0x0007)
+    for width, height in ((256, 8), (64, 12)):
+        columns = np.arange(width)[None, :]
+        rows = np.arange(height)[:, None]
+        front = 1 + (columns * 3 + rows * 17) % 200
+        front = np.broadcast_to(front, (height, width)).astype(np.int64)
+        back = 240 - ((columns // 5 + rows) % 4) * 4 - rng.integers(0, 3, size=(height, width))
+        spots = rng.random((height, width)) < 0.06
+        back = np.where(spots, 90, back).astype(np.int64)
+        case.frame(front, back)
+        case.blanking(width)
+    return case
+
+
+# Registration
+
+def correlation_frame(height, width, rng, shift_x=3, shift_y=1):
+    # Texture common to both faces fixes the offset, faint ink blocks of one face train the other
+    texture = rng.choice([0.0, 0.0, 0.0, 60.0, 130.0, 190.0], size=(height, width))
+    span = min(width, 128)
+    columns = np.arange(width)[None, :] % 128
+    texture_zone = np.broadcast_to(columns < span * 3 // 4, (height, width))
+    training_zone = ~texture_zone
+    front_block = np.arange(height)[:, None] // 4 % 2 == 0
+    front_ink = np.where(texture_zone, texture, 0.0)
+    back_ink = np.where(texture_zone, texture, 0.0)
+    front_ink = np.where(training_zone & front_block, 110.0, front_ink)
+
+    # Start each front block with a dark bar, a sharp edge for the back lane
+    bar = (columns >= span * 3 // 4) & (columns < span * 3 // 4 + 3)
+    front_ink = np.where(bar & front_block, 200.0, front_ink)
+    back_ink = np.where(training_zone & ~front_block, 110.0, back_ink)
+    return sheet(front_ink, back_ink, shift_x, shift_y, 236, 236, 0.08, rng)
+
+
+def build_correlation(rng):
+    case = Case("correlation")
+    case.write_register(model.REGISTER_BLANK_THRESHOLD, 0x0020)
+    case.write_register(model.REGISTER_LMS_STEP, 0x0008)
+    for width, height in ((32, 128), (32, 128), (32, 32), (129, 64), (3969, 4), (4096, 4)):
+        front, back = correlation_frame(height, width, rng)
+
+        # Make the lower half of the short frame flat, so every candidate ties with offset zero
+        if height == 32:
+            front[16:] = 180
+            back[16:] = 200
+        case.frame(front, back)
+        case.blanking(width)
+    return case
+
+
+# Histogram hazards
+
+BLANK_LOW = 220
+BLANK_HIGH = 228
+HAZARD_PATTERNS = ([0, 0, 0], [0, 1, 0], [0, 0, 1, 0], [0, 1, 0, 1])
+
+
+def hazard_values(number):
+    pattern = HAZARD_PATTERNS[number % 4]
+    first, second = (BLANK_LOW, BLANK_HIGH) if number // 4 % 2 == 0 else (BLANK_HIGH, BLANK_LOW)
+    return [first if step == 0 else second for step in pattern]
+
+
+def histogram_face(height, width, dark, tiles, row_base, face, rng):
+    # Blank paper sits in bins 13 and 14, whose counts are set one apart or equal per tile
+    values = np.where(dark, rng.integers(20, 191, size=(height, width)),
+                      rng.choice([BLANK_LOW, BLANK_HIGH], size=(height, width)))
+    flat = values.reshape(-1)
+    fixed = np.zeros(flat.shape, dtype=bool)
+
+    # Place hazard sequences inside a tile, across tile and line boundaries
+    sites = []
+    for y in range(height):
+        sites.append(y * width + min(60, width // 2 - 2))
+        if width > 128:
+            sites.append(y * width + 126)
+        if y + 1 < height:
+            sites.append(y * width + width - 2)
+    for number, site in enumerate(sites):
+        sequence = hazard_values(number + face)
+        flat[site:site + len(sequence)] = sequence
+        fixed[site:site + len(sequence)] = True
+
+    # Set the margin of bin 13 over bin 14 in each tile of each tile row
+    line_of = np.arange(flat.size) // width
+    tile_of = np.tile(tiles, height)
+    for row in range(0, height, model.TILE_LINES):
+        for tile in np.unique(tiles):
+            members = (line_of >= row) & (line_of < row + model.TILE_LINES) & (tile_of == tile)
+            target = 1 if (row_base + row // model.TILE_LINES + face + tile) % 2 == 0 else 0
+            bins = flat[members] >> 4
+            change = target - (int(np.sum(bins == 13)) - int(np.sum(bins == 14)))
+            free = np.flatnonzero(members & ~fixed)
+            if change % 2:
+                darks = [i for i in free if flat[i] < 200]
+                flat[darks[0]] = BLANK_LOW if change > 0 else BLANK_HIGH
+                fixed[darks[0]] = True
+                change += -1 if change > 0 else 1
+            source = BLANK_HIGH if change > 0 else BLANK_LOW
+            candidates = [i for i in free if flat[i] == source and not fixed[i]]
+            if len(candidates) < abs(change) // 2:
+                raise RuntimeError("histogram margin cannot be set")
+            for i in candidates[:abs(change) // 2]:
+                flat[i] = BLANK_LOW if change > 0 else BLANK_HIGH
+
+            # Check the margin and that no other bin comes near
+            counts = np.bincount(flat[members] >> 4, minlength=model.BINS)
+            if counts[13] - counts[14] != target or max(np.delete(counts, [13, 14])) >= counts[14]:
+                raise RuntimeError(f"histogram margin missed in tile {tile}")
+    return values
+
+
+def histogram_frame(height, width, row_base, rng):
+    size = 32 if width >= 128 else 8
+    columns = np.arange(width)[None, :]
+    rows = np.arange(height)[:, None]
+    front_dark = (columns // size + rows // 4) % 2 == 1
+    back_dark = ((width - 1 - columns) // size + rows // 4) % 2 == 0
+    front_tiles = np.arange(width) >> model.TILE_SHIFT
+    back_tiles = (width - 1 - np.arange(width)) >> model.TILE_SHIFT
+    front = histogram_face(height, width, front_dark, front_tiles, row_base, 0, rng)
+    back = histogram_face(height, width, back_dark, back_tiles, row_base, 1, rng)
+    return front.astype(np.int64), back.astype(np.int64)
+
+
+def build_histogram(rng):
+    # Tracking is off, so the faces stay registered at offset zero and only paper white moves
+    case = Case("histogram")
+    case.write_register(model.REGISTER_CONTROL, 0x0003)
+    case.write_register(model.REGISTER_LMS_STEP, 0x0008)
+    row = 0
+    for width, height in ((256, 8), (256, 8), (256, 8), (256, 8), (32, 136), (32, 8), (32, 8)):
+        front, back = histogram_frame(height, width, row, rng)
+        case.frame(front, back, line_gap=10)
+        case.blanking(width)
+        row += (height + model.TILE_LINES - 1) // model.TILE_LINES
+    return case
+
+
+# End-of-frame flush
+
+def build_flush(rng):
+    case = Case("flush")
+    for width, height in ((4096, 3), (64, 4)):
+        front, back = plain_frame(height, width, rng, shift_x=-4, shift_y=-1)
+        case.frame(front, back)
+        case.blanking(width)
+    return case
+
+
+# Input errors
+
+def replace_code(line, position, word):
+    # Position 0 is the SAV word, -1 the EAV word
+    index = 3 if position == 0 else len(line) - 1
+    line[index] = word
+
+
+def edit_first_frame(lines):
+    # Line 1 loses its SAV, so its pixels are ignored
+    replace_code(lines[1], 0, 0x8181)
+
+    # Line 2 is short and padded, line 4 is long and cut
+    del lines[2][4 + 100:-4]
+    lines[4][-4:-4] = [0x5A5A + i for i in range(12)]
+
+    # Line 3 loses its EAV, so line 4 runs on as its dropped extra pixels
+    replace_code(lines[3], -1, 0x9C9C)
+
+    # Codes with bad protection bits and a broken preamble in the blanking
+    lines[5] += [0xFFFF, 0x0000, 0x0000, 0x9C9C]
+    lines[6] += [0xFFFF, 0x0000, 0x0001]
+
+    # A broken preamble right before a good SAV
+    lines[7][0:0] = [0xFFFF, 0x0000]
+
+    # A failed code inside the pixels of line 8
+    lines[8][4 + 50:4 + 50] = [0xFFFF, 0x0000, 0x0000, 0x0000]
+
+
+def edit_last_frame(lines):
+    # The first SAV is broken, so the frame opens one line later
+    replace_code(lines[0], 0, 0x8282)
+
+
+def build_errors(rng):
+    # Correction is off, so the output shows exactly what the parser kept
+    case = Case("errors")
+    case.write_register(model.REGISTER_CONTROL, 0x0006)
+
+    # Frame with code and line length errors, codes with F set
+    front, back = plain_frame(10, 128, rng)
+    case.frame(front, back, field=1, edit=edit_first_frame)
+
+    # Early frame: it starts while the flush of the frame before still runs, so the chip drops
+    # it up to its frame end and flags it, and the model never sees it
+    case.idle(16)
+    front, back = plain_frame(4, 128, rng)
+    case.frame(front, back, seen=False)
+    case.blanking(128)
+
+    # First line longer than 4096 pixels
+    front, back = plain_frame(3, 4100, rng)
+    lines = frame_lines(front, back)
+    for line in lines[1:]:
+        del line[4 + 4096:-4]
+    for line in lines:
+        case.send(line)
+    case.send(model.code_words(0, 1, 0) + model.code_words(0, 1, 1))
+    case.frames += 1
+    case.blanking(4096)
+
+    # Frame whose first SAV is lost, with idle words inside lines
+    front, back = plain_frame(6, 64, rng)
+    case.frame(front, back, pixel_gap=5, edit=edit_last_frame)
+    case.blanking(64)
+    return case
+
+
+BUILDERS = [
+    ("small", build_small),
+    ("workload", build_workload),
+    ("throughput", build_throughput),
+    ("latency", build_latency),
+    ("correlation", build_correlation),
+    ("histogram", build_histogram),
+    ("flush", build_flush),
+    ("errors", build_errors),
+    ("resets", build_resets),
+    ("bist", build_bist),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    parser.add_argument("--radius", type=int, default=10)
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    total_start = time.time()
+    for seed, (name, builder) in enumerate(BUILDERS):
+        if arguments.only and name not in arguments.only:
+            continue
+        start = time.time()
+        print(f"case {name}: building", flush=True)
+        case = builder(np.random.default_rng(1000 + seed))
+        output = case.write(arguments.out, arguments.radius)
+        print(f"case {name}: {case.frames} frames, {case.dropped_frames} dropped, "
+              f"{case.input_words} input words, {case.idle_edges} idle edges, "
+              f"{len(output)} output words, {time.time() - start:.1f} s", flush=True)
+    print(f"all cases written to {arguments.out} in {time.time() - total_start:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
