@@ -1,0 +1,195 @@
+===========================
+Langresse-STC design review
+===========================
+
+The plan was reviewed against the requirements before design work began. The
+review worked concrete cases through the plan, recomputed its budgets and kept
+only faults that it could show. Each finding below gives the failing case, its
+severity, the change made or the reason for none, and the test or run that
+covers it. Bench runs are named by their plusargs. Status reads "not yet run"
+until the covering run has passed, and then names that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A reset synchronizer in the SPI domain needs ``spi_sclk`` edges, which
+       come only inside a frame. The first frame after every reset would lose
+       two bits, so a write could land on SOFT_RESET or BIST_CONTROL and a read
+       would be shifted.
+     - high
+     - No synchronizer in the SPI domain. The frame logic is reset while
+       ``rst_n`` is low or ``spi_cs_n`` is high and released by ``spi_cs_n``
+       falling. ``rst_n`` is released while ``spi_cs_n`` is high, at least
+       50 ns before it falls.
+     - Bench run test=resets and test=spi (a write and a read in the first
+       frame after each reset, at 50 ns). Sign-off timing, recovery of
+       ``spi_cs_n`` in ``func``.
+     - not yet run
+   * - R2
+     - ``spi_cs_n`` rising 20 ns after the last bit of a write would clear the
+       hand-off to the core if the hand-off flops were reset by it.
+     - high
+     - The write address, data and request toggle are reset by ``rst_n``
+       only.
+     - Bench run test=spi (back-to-back writes with 40 ns of ``spi_cs_n``
+       high)
+     - not yet run
+   * - R3
+     - The back lane cannot use the inverse offset, because mirroring already
+       reverses the horizontal direction. At dx = +3, dy = +1 the back pixel at
+       column 3998 would be corrected from front column 94 instead of 100.
+     - high
+     - The back lane uses the same horizontal tap and the negated line
+       offset, Q = Fm(y-dy, x-dx).
+     - Bench run test=correlation (sharp front edge with dx not 0, checked
+       bit-exact against the model)
+     - not yet run
+   * - R4
+     - The histogram read of pixel p+2 meets the write of pixel p at the same
+       edge. With bins b, c, b an increment is lost, and the two-port macro
+       returns undefined data on a same-address access of both ports.
+     - high
+     - Forwarding from the last two updates, newest first. No pixel read on a
+       matching write address. Scan and clear reads deferred on a match. A
+       wrapper assertion on any same-address access.
+     - Bench run test=histogram (bins b,b,b, b,c,b, b,b,c,b and b,c,b,c at
+       tile boundaries). The wrapper assertion in every run.
+     - not yet run
+   * - R5
+     - A flank is about 490 um wide, while the histogram RAM is 685 um and the
+       tile-state RAM 784 um wide. Rotated, their Metal4 supply pins run
+       parallel to Metal5, so ordinary Metal5 straps miss them.
+     - high
+     - All four flank macros placed R90, pins facing the column, with a grid
+       of their own whose Metal5 straps lie along the pin bands
+     - Floorplan run (macro check and power-grid check), ``signoff run
+       --early`` and the CI floorplan check
+     - not yet run
+   * - R6
+     - The 44-cycle latency term was given to the core pipeline alone, but the
+       crossings and the window lead take most of it.
+     - medium
+     - The 44 cycles are divided between input crossing, window lead,
+       datapath and output crossing. The streams start R steps early, and
+       stages advance on every cycle with valid bits.
+     - Bench run test=latency (pin to pin at 115 MHz core and 50 MHz pixel
+       clock, against two line times plus 44 cycles)
+     - not yet run
+   * - R7
+     - A flush at one pair per core cycle outruns the output by about 534
+       pairs per 4,096-pixel line, which no FIFO holds. A bench with the core
+       at 10 ns cannot see it.
+     - medium
+     - Flushed pairs are paced by the output FIFO's almost-full flag.
+     - Bench run test=flush (4,096-pixel lines at 115 MHz, every pair
+       checked)
+     - not yet run
+   * - R8
+     - Line roles rotate, so no SAD row can sit beside its buffers, and
+       nothing crosses the macro column north-south. 945 captured sums would
+       detour about 2.5 mm.
+     - medium
+     - Streams unpacked in each channel, a registered 4-to-3 select, a 21-way
+       minimum in each row, and about 100 nets through reserved flank tracks,
+       registered at both ends
+     - Placement and global route, no overflow at the channel mouths.
+       Channel densities from the floorplan script.
+     - not yet run
+   * - R9
+     - Entering or leaving BIST during traffic breaks the macros' rule of no
+       access next to a ``*_BIST_EN`` change, and the datapath would resume on
+       march data. BIST clock pins on another net would time the BIST read
+       against the wrong pin.
+     - medium
+     - BIST holds the datapath reset for its whole run. The collars keep
+       ``*_MEN`` and ``*_BIST_MEN`` low one cycle on each side. BIST clock
+       pins on the functional clock net. Tile state cleared afterwards.
+     - Bench run test=bist (BIST mid-frame, then traffic checked). Netlist
+       simulation of BIST. Sign-off timing in ``bist``.
+     - not yet run
+   * - R10
+     - A serial 63-way minimum does not finish before the next capture for a
+       one-pixel trailing segment (W = 129 or 3969) or for short lines.
+     - medium
+     - A pipelined tree in each row, done within 16 cycles. A tail shorter
+       than 16 pixels joins the previous segment, with 16-bit sums. No votes
+       below W = 32.
+     - Bench run test=correlation (W = 32, 129, 3969 and 4096, offsets
+       checked against the model)
+     - not yet run
+   * - R11
+     - Clock and data leave through identical DDR registers and pads, so
+       output hold against 0 ns is about -0.3 to -0.7 ns with OCV.
+     - medium
+     - A fixed delay of about 2 ns at slow (1 ns at fast) on the data and
+       valid outputs only
+     - Sign-off timing, output hold in ``func`` at both corners
+     - not yet run
+   * - R12
+     - Cells take about 0.8 mm2, not 0.6, because of 7,000 to 8,000 scan
+       flops. The first core size would end near 56% utilization and the SAD
+       channels near 74% density.
+     - medium
+     - Core sized at 52% from the placed design after scan, clock tree and
+       repair, about 1.77 x 2.65 mm with 270 um channels
+     - First placement, utilization from the floorplan check, channel
+       densities reported
+     - not yet run
+   * - R13
+     - If the pixel clock stops after a sheet, a pair waiting for a later edge
+       and the last two lines cannot leave until the next sheet.
+     - low
+     - Every captured word is written without a later edge. The pixel clock
+       runs two line times plus 44 cycles after a frame's end code, and the
+       specification states what happens otherwise.
+     - Bench run test=flush (pixel clock stopped right after the run-on time,
+       every pair delivered)
+     - not yet run
+   * - R14
+     - The 10 pF board load is 4.8 times the output pads' Liberty limit of
+       2.1 pF, and the plan's 3 ns pad delay holds only near 2 pF.
+     - low
+     - Load kept at 10 pF. The output pad pins are held to their tables'
+       range of 15 pF. Budgets redone with 4.2 ns per output pad.
+     - Sign-off electrical check with the pad pins listed. SPI and output
+       timing at 10 pF.
+     - not yet run
+   * - R15
+     - Input hold binds before the 3.5 ns setup window. The pad falls in
+       about 0.7 ns and rises in 0.13 ns, leaving about 0.35 ns for the clock
+       branch and the flop.
+     - low
+     - Input clock branch kept short, delay cells on the data inputs where
+       hold needs them, input transition set in the constraints
+     - Sign-off timing, input hold in ``func`` at both corners
+     - not yet run
+   * - R16
+     - The SPI input delay had no reference edge. Against a falling launch,
+       capture on the next rising edge leaves about 0 ns.
+     - low
+     - Every SPI signal is timed against the rising edge, one 40 ns period
+       from launch to capture. ``spi_miso`` is launched after a rising edge.
+     - Sign-off timing, SPI ports in ``func``. Bench run test=spi with the
+       controller at 18 ns.
+     - not yet run
+   * - R17
+     - The unit table summed to 30,500 or 41,500 cells depending on how rows
+       for several instances were read.
+     - low
+     - The table gives totals over all instances.
+     - First synthesis, cells per unit beside the plan
+     - not yet run
+
+The review also checked and found sound: four line buffers per face, at most
+three accesses per eight cycles on a line buffer, the 16-bit SAD sums and
+histogram halves, the SRAM read with a register at the pins, the pads against
+the die edges, the IR limit of 2% / 1.25 = 1.6%, and the SPI read with one dummy
+byte.

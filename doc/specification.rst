@@ -1,0 +1,696 @@
+===========================
+Langresse-STC specification
+===========================
+
+Langresse-STC removes show-through from duplex document scans. It sits between
+the scanner's sensor front end and the image SoC and takes both faces of the
+sheet as aligned pairs of 8-bit gray pixels. It registers the mirrored back
+image to the front, learns per tile how strongly each face bleeds through the
+paper, and adds the other face's registered and scaled darkness back to each
+face. The chip is built in IHP SG13G2 with 64 pads, a 115 MHz core clock, about
+31,000 cells and twelve SRAMs. It processes one pixel pair per core cycle.
+
+What you see at the pins and registers is given in *Langresse-STC interface*.
+This guide describes the design behind them.
+
+Data flow
+=========
+
+The front end sends one 16-bit word on each edge of its 50 MHz forwarded clock,
+so 100 million pairs per second arrive. The input capture at the west pads
+writes every captured word into the input FIFO. The code parser reads the FIFO
+in the core clock domain, finds the line and frame codes, counts columns and
+lines, and writes each face's pixels into its line store.
+
+Line y can be processed only when back line y+1 is complete, because the
+mirrored back pixel of front column x is back column W-1-x. The arrival of input
+pair (y+2, x) therefore releases column x of line y. Each line store reads its
+stored lines as 8-bit streams. The correlator compares the front line with three
+mirrored back lines over 63 candidate offsets, and its votes become a smoothed
+offset per 128 x 128 tile. Each face's histogram tracks paper white per tile.
+Each face's lane reads the other face's pixel at the tile's offset from its
+register window, corrects its own pixel and adapts the tile's bleed coefficient
+on blank paper. The output side regenerates the codes, crosses into the pixel
+clock domain and launches the words on both edges of the forwarded clock at the
+east pads.
+
+At the end of a frame the last two lines have no later input to release them,
+so the code parser flushes them. Flushed pairs are paced by the output FIFO's
+almost-full flag, because the core is faster than the output.
+
+Units
+=====
+
+The cell counts are the planned totals over all instances of a unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Job
+     - Planned cells
+   * - ``pix_rx``
+     - DDR capture at the west pads, input FIFO write side
+     - 300
+   * - ``async_fifo`` x2
+     - Gray-pointer FIFOs, pixel to core and core to pixel
+     - 1,200
+   * - ``code_parser``
+     - Code detection, line length W, column and line counters, flush,
+       frame and line errors
+     - 400
+   * - ``line_store`` x2
+     - Per face, four 512x64 line buffers of 8-pixel words, one normal and
+       three mirrored read streams
+     - 3,000
+   * - ``correlator_bank``
+     - 63 SAD units over 128-pixel segments, a 21-way minimum in each row,
+       the final minimum, the votes
+     - 14,000
+   * - ``register_window`` x2
+     - Per lane, 3 lines x 21 taps of the other face, tap select by the
+       tile's offset
+     - 2,000
+   * - ``histogram`` x2
+     - Per face, 16-bin histogram per tile in a 512x32 two-port RAM, paper
+       white per tile
+     - 1,200
+   * - ``lms_lane`` x2
+     - Per face, bleed coefficient per tile by LMS on blank paper,
+       correction and clamp
+     - 3,000
+   * - ``tile_state`` x2
+     - Per face, 64x64 RAM of tile offset, coefficient, paper white and
+       vote sums
+     - 600
+   * - ``pix_tx``
+     - Code regeneration, output FIFO read side, DDR launch and forwarded
+       clock at the east pads
+     - 400
+   * - ``spi_target``, ``registers``
+     - SPI target and register file with the interrupt
+     - 1,500
+   * - ``mbist``
+     - One march controller and a collar beside each SRAM
+     - 2,500
+   * - ``clock_reset``, ``test_control``
+     - Clock muxes, clock gates, reset synchronizers, scan muxes at the pads
+     - 400
+   * - Total
+     -
+     - 30,500
+
+The parameter ``SEARCH_RADIUS`` (R below) sets the horizontal search range to
+±R. It is 10 as planned, and any value from 6 to 12 is accepted. The bank has
+3 x (2R + 1) SAD units. After the first synthesis R is set, within that range,
+to the value whose cell count comes nearest 31,000. Throughput does not depend
+on it. The value is changed only at its default in ``langresse_core``.
+
+Pipeline and latency
+====================
+
+Every stage advances on every core cycle and carries a valid bit, so no stage
+waits for a FIFO pop. Per line, the line stores run W + R stream steps, at
+most one per core cycle. Step s reads stream index s, and column x = s - R is
+processed at step s. The first R steps fill the register windows and the
+correlator's front window before column 0. They run in the blanking before the
+line whose arrival releases them.
+
+A line therefore occupies the core for W + R + 3 cycles, three of them for the
+line change in the line stores. With the core at 115 MHz the eight code words
+between two lines give enough core cycles for W of 32 or more. With the core
+clock at the pair rate, you must leave at least 16 word times between the last
+pixel of one line and the first pixel of the next (the eight code words and
+eight idle words), or the input FIFO overflows.
+
+A corrected pixel leaves the pins within two line times plus 44 core cycles of
+its arrival at the pins. The two line times are the release rule. The 44
+cycles are divided as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Part
+     - Core cycles
+     - Contents
+   * - Input crossing
+     - about 9
+     - Pad, DDR capture, FIFO write, Gray pointer synchronizer, read register
+   * - Window lead
+     - about 11
+     - The R steps before column 0 where the line blanking is too short to
+       hold them (eight code words are 9.2 core cycles, R = 10 steps)
+   * - Datapath
+     - at most 13
+     - Line-buffer read, unpack, 4-to-3 select, window tap select, LMS
+       correction and clamp
+   * - Output crossing
+     - about 11
+     - Code insertion, FIFO write, Gray pointer synchronizer, DDR launch,
+       output delay and pad
+   * - Total
+     - 44
+     -
+
+The bench measures this latency pin to pin with the core at 115 MHz and the
+pixel clock at 50 MHz.
+
+Memories
+========
+
+All twelve SRAMs are the kit's, each behind a wrapper that ties ``*_DLY`` to 1,
+connects the macro's BIST port to its collar and drives the BIST clock pins from
+the functional clock net. Every read data bus goes straight into a register
+placed at the macro's pins, because the macro's clock-to-output is about 6.5 ns
+at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 8 18
+
+   * - Use
+     - Macro
+     - Count
+     - W x H (um)
+   * - Line buffers, one line of 4,096 x 8 bits each
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 8
+     - 784.48 x 191.34
+   * - Histograms, one per face
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2
+     - 685.49 x 219.77
+   * - Tile state, one per face
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 2
+     - 784.48 x 64.36
+
+Line buffers
+------------
+
+A line buffer holds one line as 512 words of eight pixels. Line roles rotate
+among the four buffers of a face. While line y is processed, the buffer of line
+y+2 is written and the buffers of lines y-1, y and y+1 are read. The buffer of
+line y serves the normal stream and a mirrored stream, and the others serve one
+mirrored stream each. A buffer therefore takes one write and at most two reads
+in every eight cycles, so its single port is busy in at most three of eight
+cycles. Each stream reads one word ahead, which absorbs a read that must wait
+for the write. Each buffer's read data is unpacked to 8-bit streams in its own
+channel, and every SAD row and register window picks its three lines from the
+four buffers through a registered 4-to-3 select.
+
+Histogram RAMs
+--------------
+
+Port A reads and port B writes. The word at address t x 16 + bin holds one bin
+of tile column t for two tile rows, 16 bits each. The half of parity p (bits
+15:0 for p = 0, bits 31:16 for p = 1) counts tile row n with p = n & 1, and the
+write mask touches only that half.
+
+Every processed pixel is a read-modify-write. The read is issued at edge e and
+registered at the pins, the incremented half is written at edge e+2, so the read
+of pixel p+2 meets the write of pixel p at the same edge. A bin can be hit on
+every cycle, and the macro gives undefined read data when both ports access one
+address in one cycle. The following rules apply.
+
+* The increment forwards from every update still in flight, the last two,
+  newest first.
+* A pixel read whose address matches the write on the same edge is not issued,
+  and its value comes from forwarding.
+* A scan or clear read whose address matches the write port's address is
+  deferred by a cycle.
+* The wrapper asserts that the two ports never access one address in the same
+  cycle.
+
+During tile row n+1 the finished half of row n is scanned for paper white and
+then cleared with the write mask. The scan and clear use the cycles that the
+pixel stream leaves free. The core clock runs 15% faster than the pair rate, and
+every line has at least eight code words of blanking, so a tile row offers far
+more than the 16 reads and 16 writes per tile column that the commit needs.
+
+Tile-state RAMs
+---------------
+
+Each face's 64x64 RAM holds two words per tile column, addressed {q, t}. Word q
+holds the parameters for tile rows of parity q and the vote sums of the latest
+tile row of that parity. The single port serves four kinds of access.
+
+* Prefetch: a lane reads the next run's tile word before the run starts, once
+  per 128 columns.
+* Write-back: at a run's end the lane writes the tile's final coefficient.
+* Votes (front face): one read-modify-write of the tile's sums per segment.
+* Commit: during tile row n+1, each tile's sums and histogram result for row n
+  are turned into the parameters for row n+2 and written to word n & 1.
+
+Per 128 columns at most four accesses are needed, so the commit and a register
+readback fit in the remaining cycles. A prefetch of a word whose write-back is
+still pending receives the written value by forwarding. This happens when a
+line has a single tile column. Votes and commit never share a word, because
+they work on different parities.
+
+Processing
+==========
+
+This definition is bit-exact. The reference model and the RTL follow it.
+
+Notation
+--------
+
+F(y, x) and B(y, x) are the front and back input pixels of line y (0 to H-1) and
+column x (0 to W-1). The clamps and mirrored streams are::
+
+   cx(x) = min(max(x, 0), W-1)
+   cy(y) = min(max(y, 0), H-1)
+   Fm(y, j) = F(cy(y), W-1-cx(j))
+   Bm(y, j) = B(cy(y), W-1-cx(j))
+
+Order and release
+-----------------
+
+Line y is processed after back line y+1 is complete. Column x of line y is
+released when the code parser takes input pixel (y+2, x). The last two lines of
+a frame are released by the flush after the frame ends. Output follows the
+processing order, line by line with x ascending.
+
+Tile rows and parity
+--------------------
+
+The front lane's tile column is tf(x) = x >> 7. The back lane's is
+tb(x) = (W-1-x) >> 7, so back tile t covers the same paper as front tile t.
+
+A tile row is the run of up to 128 processed lines of one frame with the same
+y >> 7. The tile-row counter n is 0 for the first tile row after a datapath
+reset and increases by one at the first line of every later tile row, also at
+the first line of each frame. The parity is p = n & 1.
+
+Votes and histograms gathered over tile row n are committed during tile row
+n+1 and used in tile row n+2. Tile rows 0 and 1 after a reset use the cleared
+defaults: dx = 0, dy = 0, k = 0, paper white 248 (0xF8) for both faces, and all
+sums and histogram counts 0.
+
+Correlation
+-----------
+
+The front image is the reference. Lines with W >= 32 are cut into segments.
+With nf = W >> 7 and r = W & 127:
+
+* If nf = 0, the line is one segment [0, W).
+* Otherwise segment s is [128s, 128s + 128) for s < nf.
+* If r >= 16, a last segment [128nf, W) follows.
+* If 0 < r < 16, the tail joins the last full segment, which becomes
+  [128(nf-1), W).
+
+For each segment and each candidate (dx, dy) with dx in -R..R and dy in
+{-1, 0, +1}::
+
+   SAD(dx, dy) = sum over x in segment of |F(y, cx(x+dx)) - Bm(y+dy, x)|
+
+The sums are 16 bits and cannot overflow. The winner has the lowest SAD. Ties
+go to the lowest candidate index i = (dy+1)(2R+1) + (dx+R). Then, if SAD(0, 0)
+equals the winning SAD, the winner is (0, 0). The search for a segment ends
+within 16 core cycles of its last column.
+
+If CONTROL.track_en is 1, the winner is added to the sums of front tile
+t = (segment start) >> 7 in the current tile row: sum_dx += dx and
+sum_dy += dy. During tile row n+1 each tile's sums for row n are committed and
+then cleared::
+
+   dx_t = (sum_dx + 64) >> 7
+   dy_t = (sum_dy + 64) >> 7
+
+The shifts are arithmetic, that is floor. Both lanes use (dx_t, dy_t) in tile
+row n+2, the front lane at columns with tf(x) = t and the back lane at columns
+with tb(x) = t. Lines shorter than 32 pixels cast no votes but are corrected.
+
+Histograms and paper white
+--------------------------
+
+For every processed pixel P of face f at column x of line y in tile row n, with
+t = tf(x) for the front and t = tb(x) for the back, count[f][t][P >> 4] of row
+n increases by one. During row n+1 the paper white of each tile is committed as
+16b + 8, where b is the bin with the largest count and ties go to the higher
+bin. The counts of row n are then cleared, and the result is used in row n+2.
+A tile that saw no pixel commits 248, the same as the cleared default.
+
+Correction and coefficient
+--------------------------
+
+At column x of line y each lane uses the parameters of its tile committed for
+the current tile row: dx and dy (the same for both lanes), pw_own and pw_oth
+(paper white of its own face and of the other face), and its coefficient k.
+The coefficient is 12 bits unsigned with the value k / 4096. It is kept per face
+and tile column and carries across tile rows and frames.
+
+The front lane uses P = F(y, x) and Q = Bm(y+dy, x-dx). The back lane uses
+P = B(y, x) and Q = Fm(y-dy, x-dx). Each lane then computes::
+
+   D  = max(0, pw_oth - Q)                                  8 bits
+   kD = k * D                                               20 bits
+   out = clamp(P + ((kD + 2048) >> 12), 1, 254)   if CONTROL.correct_en
+   out = clamp(P, 1, 254)                         otherwise
+   blank = |P - pw_own| <= BLANK_THRESHOLD
+
+If blank and CONTROL.adapt_en are both 1::
+
+   e  = (pw_own - P) * 4096 - kD                            signed
+   dk = floor(e * D / 2^(LMS_STEP + 8))
+   k  = clamp(k + dk, 0, 4095)
+
+A run is a maximal set of consecutive columns of one line with the same tile
+t. Column j of a run (j = 0, 1, ...) uses the tile's stored k at the run's start
+plus the updates from the run's columns 0 to j-3. Columns 0, 1 and 2 use the
+stored k, and a new k takes effect from the third pixel after the one that
+produced it. At the run's end the coefficient with every update applied is
+stored for the tile. The loop from k through kD, e and e x D back to k thus
+holds two multiplies in three cycles.
+
+Clocks
+======
+
+The three functional clocks are asynchronous to each other. Every crossing
+goes through a two-flop synchronizer or a Gray-pointer FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 42
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - Pad ``clk``, south
+     - 8.696 ns (115 MHz), 40 ns in scan shift
+     - Core, memories and BIST. The only clock in the test modes.
+   * - ``pix_in_clk``
+     - Pad ``pix_in_clk``, west
+     - 20 ns, data on both edges
+     - Input capture and input FIFO write side, at the west edge
+   * - ``pix_out_clk``
+     - Generated on port ``pix_out_clk``, east
+     - 20 ns
+     - Forwarded copy of ``pix_in_clk`` made by a DDR output register like
+       the data. Output FIFO read side and launch.
+   * - ``spi_sclk``
+     - Pad ``spi_sclk``, north
+     - 40 ns (25 MHz)
+     - SPI target. It idles low and toggles only inside a frame.
+
+The pixel clock is split at its pad into an input branch (west) and an output
+branch (east) through two clock muxes. The branches share no paths, so each is
+balanced on its own, and the input branch stays short for the input hold. A
+third clock mux carries the SPI clock. In test mode each mux selects ``clk``.
+Falling-edge flops exist only in the pixel capture and the pixel launch.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test
+enable on ``scan_en``. They gate the BIST controller, the correlator bank on its
+stream steps, the register windows and the histogram scan logic.
+
+Resets
+======
+
+``rst_n`` asserts asynchronously everywhere. It is released through a reset
+synchronizer in each of the ``clk``, pixel input and pixel output domains. The
+datapath reset is the OR of SOFT_RESET.datapath and BIST running, both in the
+``clk`` domain. It reaches both pixel sides through reset synchronizers in their
+domains, asserted asynchronously and released on the domain's clock. The SPI
+clock does not run between frames, so the SPI frame logic has no synchronizer.
+It is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and
+``spi_cs_n`` falling releases it, timed as a recovery check to the first rising
+edge of ``spi_sclk``. In test mode the synchronizers are bypassed, ``rst_n``
+drives every reset directly and the SPI frame reset is ``rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n`` low
+     - Everything: registers to their reset values, SPI frame logic and the
+       SPI hand-off flops, the BIST controller, and all that the datapath
+       reset clears
+     - 100 ns, and released while ``spi_cs_n`` is high at least 50 ns before
+       ``spi_cs_n`` falls
+   * - Datapath reset
+     - Code parser, line stores, correlator, register windows, histograms,
+       lanes, tile state, tile-row counter, output logic, both pixel sides and
+       both sides of each FIFO. The values that these units supply to
+       FRAME_WIDTH, FRAME_HEIGHT, FRAME_COUNT and STATUS return to 0. The
+       registers themselves keep their values.
+     - SOFT_RESET.datapath held at 1 for 200 ns. BIST holds it for the whole
+       run.
+   * - ``spi_cs_n`` high
+     - SPI bit counter, command and shift register. The write address, data
+       and request toggle are kept, so a write survives ``spi_cs_n`` rising
+       right after its last bit.
+     - 40 ns between frames
+
+Every reset asserts asynchronously, so no pipeline needs a long pulse to be
+cleared. The lengths come from the clocks. ``rst_n`` is held five pixel clock
+periods, so each pixel-side synchronizer sees several edges with its input low
+and every domain is released after ``rst_n`` rises, with the pad and reset
+network delays covered many times over. The datapath reset starts in the
+``clk`` domain and reaches the pixel domains through synchronizers, so it is
+held twice as long. A SOFT_RESET write sequence meets this by itself, because
+the frame that clears the bit takes at least 32 SPI clock periods (1.28 us). The
+50 ns from ``rst_n`` rising to ``spi_cs_n`` falling covers the recovery of the
+SPI hand-off flops, which are released without a synchronizer, and the two core
+cycles that the ``clk`` domain needs to leave reset.
+
+After the datapath reset is released, whether by itself or with ``rst_n``, the
+tile-state and histogram RAMs are cleared (64 and 512 words, in parallel). This
+takes at most 600 core cycles. Until it ends, STATUS.ready is 0 and the code
+parser drops every input word. After it, the first SAV with V = 0 opens a
+frame. A reset in mid-frame therefore turns the rest of that sheet into a frame
+of its own, so apply resets in the vertical blanking.
+
+While a reset is held, the ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - ``rst_n`` low
+     - Datapath reset
+   * - ``pix_out_data``, ``pix_out_valid``
+     - 0
+     - 0, cut at a word boundary
+   * - ``pix_out_clk``
+     - Keeps following ``pix_in_clk``
+     - Keeps following ``pix_in_clk``
+   * - ``pix_in_*``
+     - Ignored
+     - Ignored
+   * - SPI
+     - Frames ignored, ``spi_miso`` 0
+     - Works normally
+   * - ``irq``
+     - 0
+     - Follows IRQ_STATUS and IRQ_MASK
+
+Modes
+=====
+
+===========  =============  ===========  ==================================================
+Mode         ``test_mode``  ``scan_en``  Clocks timed
+===========  =============  ===========  ==================================================
+``func``     0              0            ``clk`` at 8.696 ns, ``pix_in_clk``,
+                                         ``pix_out_clk``, ``spi_sclk``
+``shift``    1              1            ``clk`` at 40 ns
+``capture``  1              0            ``clk`` at 8.696 ns, inputs held by the tester,
+                                         no output strobed
+``bist``     0              0            As ``func``, with BIST_CONTROL.bist_run held at 1
+                                         (the flop ``bist_run`` in the register file)
+===========  =============  ===========  ==================================================
+
+Scan and memory BIST
+====================
+
+Every flip-flop is on one of eight balanced chains. Chain i enters at pad
+``pix_in_data[i]`` and leaves at pad ``pix_out_data[i]``, for i = 0 to 7. In
+test mode the scan outputs are muxed onto ``pix_out_data[7:0]``. Shift runs at
+25 MHz. The falling-edge flops of the pixel capture and launch are placed at the
+end of their chains, after every rising-edge flop, so each chain changes edge
+only once.
+
+Memory BIST runs at 115 MHz on ``clk``. Setting BIST_CONTROL.bist_run to 1
+asserts the datapath reset at once and starts a march on all twelve memories in
+parallel over a broadcast bus. Each collar returns a sticky fail bit. The
+collars hold every ``*_MEN`` and ``*_BIST_MEN`` low for one cycle on each side
+of a ``*_BIST_EN`` change, because the macros allow no access then. The 64-word
+memories ignore addresses from 64 up. When the march ends, BIST_STATUS.done and
+IRQ_STATUS bit 5 are set and BIST_STATUS gives the result. Writing bist_run to
+0 releases the datapath reset, and the initialisation then clears the tile
+state and histograms.
+
+Pads
+====
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The core is
+fed only by the five ``sg13g2_IOPadVdd`` and five ``sg13g2_IOPadVss`` pads. Pad
+instances are named ``u_pad_`` followed by the port or supply name. West and
+east are listed from south to north, north and south from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Side
+     - Pads
+     - Order
+   * - West
+     - 23
+     - pix_in_data[0] to [7], iovdd_w0, iovss_w0, vss_w, pix_in_clk, vdd_w,
+       pix_in_valid, iovdd_w1, pix_in_data[8] to [15]
+   * - East
+     - 23
+     - pix_out_data[0] to [7], iovdd_e0, iovss_e0, vss_e, pix_out_clk, vdd_e,
+       pix_out_valid, iovdd_e1, pix_out_data[8] to [15]
+   * - North
+     - 9
+     - spi_sclk, spi_cs_n, iovdd_n0, vdd_n, vss_n, iovss_n0, spi_mosi,
+       spi_miso, irq
+   * - South
+     - 9
+     - clk, vdd_s0, vss_s0, rst_n, iovdd_s0, test_mode, vdd_s1, vss_s1,
+       scan_en
+
+Floorplan
+=========
+
+The design is hardened flat as one level, ``langresse``. The core is a 3:2
+rectangle with its long edges west and east, about 1.77 mm wide and 2.65 mm
+tall, sized for 52% utilization.
+
+The eight line buffers form a central column of four face-to-face pairs. In each
+pair one macro is upright and its partner flipped, so both rows of pins face a
+common horizontal channel of about 270 um. Three channels hold the three rows
+of 21 SAD units with their line-buffer ports and BIST collars. The fourth holds
+the final minimum, the smoothing and the back lane's register window. The
+channels are never covered by macros, and each back window bit fans out to the
+21 units of its row there.
+
+The macros block Metal1 to Metal4 and Metal5 runs east-west, so no net crosses
+the column north-south. Each row finds its own minimum so that only three
+winners leave it. The unpacked streams and row results that pass between
+channels (about 100 nets) are registered at both ends and routed through
+reserved vertical tracks in the flanks. The floorplan script reports the cell
+density of each channel.
+
+The west flank, about 490 um wide, holds the input capture right at the input
+pads, the input FIFO, the code parser and the two histogram RAMs with their
+logic. The east flank holds the two tile-state RAMs, the LMS lanes, the output
+FIFO and the output launch right at the output pads. Neither flank macro fits
+upright, so all four are placed R90 with their pins facing the column. The SPI
+target and the registers sit at the north pads, and the core clock and reset
+enter at the south.
+
+Power grid
+==========
+
+A core ring on TopMetal1 and TopMetal2 joins the ten core supply pads.
+TopMetal2 stripes run east-west and TopMetal1 stripes north-south over the whole
+core. Metal5 stripes cross the line buffers, whose supply pins run north-south
+on Metal4, and the cell rows, which have Metal1 followpins. The R90 flank macros
+have Metal4 supply pins running east-west, parallel to Metal5, so they get a
+grid of their own whose Metal5 straps lie along their pin bands. Signals route
+on Metal2 to Metal5, and Metal1 is left to the cells. Straps added in the
+channels against IR hot spots take tracks from the window nets, so any such
+strap is checked against the channel's routing overflow.
+
+Sizes and margins
+=================
+
+Line buffers
+   Processing line y reads lines y-1, y and y+1 of each face (the back lines
+   for the correlator and the front window, the front lines for the back
+   window) while line y+2 is written. Four buffers per face are exactly the
+   need. One line of 4,096 8-bit pixels is 32,768 bits, a 512x64 macro.
+
+SAD sums
+   A 128-pixel segment sums at most 128 x 255 = 32,640. A segment with a
+   merged tail has at most 143 pixels and sums at most 36,465, so the sums are
+   16 bits.
+
+Vote sums
+   A tile column takes at most one vote per line, so at most 128 per tile row.
+   With R = 12, sum_dx stays within ±1,536 (12 bits signed) and sum_dy within
+   ±128 (9 bits signed). A 5-bit dx holds ±12.
+
+Histogram halves
+   A tile holds at most 128 x 128 = 16,384 pixels, which a 16-bit half holds.
+   32 tile columns of 16 bins fill the 512 words.
+
+LMS
+   e lies between -2,088,705 and 1,044,480 (22 bits signed), and e x D within
+   ±2^29 (30 bits signed).
+
+Pixel input
+   A word is valid from 6.5 ns after an edge until 1.0 ns after the next one,
+   and is captured on the next edge. Of the 10 ns, 3.5 ns remain for the pad,
+   the input clock branch and the capture flop. Hold binds first. The input
+   pad falls in about 0.7 ns and rises in 0.13 ns at the slow corner, which
+   leaves about 0.35 ns for the clock branch and the flop's hold after the
+   50 ps uncertainty. The input branch is kept short, and the data inputs get
+   delay cells where hold needs them.
+
+Pixel output
+   Clock and data leave through identical DDR registers and pads, so the
+   pad's 4.2 ns at 10 pF cancels and hold would have no margin. A fixed delay
+   of about 2 ns at the slow corner (about 1 ns at the fast) sits on the data
+   and valid outputs only. The 10 ns half period less the SoC's 4.0 ns leaves
+   6 ns, which absorbs it.
+
+SPI
+   Every SPI signal is timed against the rising edge of ``spi_sclk``, one
+   40 ns period from launch to capture. With the controller's 18 ns, the
+   target has 22 ns to launch ``spi_miso`` through the 4.2 ns output pad. A
+   falling-edge launch would leave 2 ns, less than the pad alone. A read
+   request crosses to the core at edge 15 and its data is loaded at edge 23,
+   so the fetch has 320 ns against about 50 ns needed.
+
+Flush
+   A 4,096-pixel line flushed at one pair per core cycle takes 35.6 us, while
+   the output drains it in 40.96 us. The backlog of about 534 pairs fits no
+   FIFO, so the flush is paced by the output FIFO's almost-full flag.
+
+Vertical blanking and pixel clock run-on
+   From the code that ends a frame, the output needs the pipeline latency of
+   at most 44 core cycles, then 2(W + 8) + 8 word times for the two flushed
+   lines with their codes and the frame-end blanking line. The next frame
+   start must come no earlier than two line times plus 44 core cycles after
+   the code that ends a frame, and ``pix_in_clk`` must keep running at least
+   that long, because ``pix_out_clk`` is a copy of it. Count the line time as
+   the frame's input line period, but as no less than W + 12 word times,
+   because the flushed lines leave back to back. The input side writes every
+   captured word into the FIFO without waiting for a later edge, so the input
+   needs no run-on of its own. If the clock stops earlier, the words that
+   have not left wait in the output path and leave first when it runs again.
+   None is lost.
+
+Early frame
+   A frame start that arrives while the previous frame is still flushing
+   marks an early frame. The flush completes unchanged, and the early frame's
+   words are dropped with IRQ_STATUS bit 4 set. The dropped frame counts as
+   open, so the next frame start is the first SAV with V = 0 after the code
+   that ends the early frame and after the flush has completed.
+
+IR drop
+   The limit is 2% (24 mV) per rail at 1.25 times the power-virus power, fed
+   only by the five core VDD and five core VSS pads. Static drop is linear in
+   current, so the limit at the workload's own power is 2% / 1.25 = 1.6%. The
+   design is one level, so this level carries the whole limit. Current
+   density stays under 70% of the technology LEF's DC limits at 1.25 times
+   that power.
+
+Core size
+   The macros take 1.60 mm2 and the cells about 0.8 mm2, dominated by 7,000
+   to 8,000 scan flops of about 64 um2 each. At 52% utilization, measured on
+   the placed design after scan, clock tree and repair, the core is about
+   1.77 mm x 2.65 mm. The flanks are about 490 um wide, enough for the rotated
+   histogram RAMs (219.77 um) and tile-state RAMs (64.36 um).
