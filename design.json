@@ -67,7 +67,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=latency",
+      "+test=resets",
+      "+test=spi",
+      "+test=correlation",
+      "+test=histogram",
+      "+test=bist",
+      "+test=flush",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 // Langresse-STC core
 module langresse_core #(
-  parameter SEARCH_RADIUS = 10
+  parameter SEARCH_RADIUS = 6
 ) (
   input         clk,
   input         rst_n,

@@ -6,6 +6,8 @@ import os
 import sys
 import time
 
+import re
+
 import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
@@ -454,10 +456,20 @@ BUILDERS = [
 ]
 
 
+def core_radius():
+    # Take SEARCH_RADIUS from the core's default, so the cases follow the RTL
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "langresse_core.v")
+    with open(path) as source:
+        found = re.search(r"parameter\s+SEARCH_RADIUS\s*=\s*(\d+)", source.read())
+    if found is None:
+        sys.exit("SEARCH_RADIUS not found in rtl/langresse_core.v")
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
-    parser.add_argument("--radius", type=int, default=10)
+    parser.add_argument("--radius", type=int, default=core_radius())
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
