@@ -64,13 +64,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=throughput",
+      "+test=throughput +period_ns=10",
       "+test=latency",
-      "+test=resets",
+      "+test=resets +seed=7",
       "+test=spi",
       "+test=correlation",
       "+test=histogram",
