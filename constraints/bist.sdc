@@ -1,0 +1,16 @@
+# Memory BIST mode
+
+# Find the shared pieces
+# The flow reads a copy of this file from its own results folder, so fall back
+# to the project's constraints folder, relative to the project's root.
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraints_dir environment.sdc]]} {
+  set constraints_dir [file normalize constraints]
+}
+
+source [file join $constraints_dir functional.sdc]
+
+# Hold the BIST run bit
+# BIST runs only while this register bit is set, so the mode times the march
+# paths from the controller and the collars into the macros at speed.
+set_case_analysis 1 [get_pins {u_core.u_registers/bist_run$*/Q}]

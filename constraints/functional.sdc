@@ -1,0 +1,84 @@
+# Functional clocks and interfaces
+
+# Create the core, pixel and SPI clocks
+create_clock -name clk -period 8.696 [get_ports clk]
+create_clock -name pix_in_clk -period 20.0 [get_ports pix_in_clk]
+create_clock -name spi_sclk -period 40.0 [get_ports spi_sclk]
+
+# Forward the pixel clock through the output DDR mux
+create_generated_clock -name pix_out_clk -combinational \
+  -source [get_ports pix_in_clk] -master_clock pix_in_clk [get_ports pix_out_clk]
+
+# Set uncertainty
+set_clock_uncertainty -setup 0.261 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks {pix_in_clk pix_out_clk}]
+set_clock_uncertainty -setup 1.2 [get_clocks spi_sclk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Propagate clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold the test controls in functional mode
+# Both pins are static outside test, so functional timing sees the clock
+# muxes on their functional inputs and the clock gates on their enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints_dir environment.sdc]
+
+# Pixel input bus on both edges at the pins
+set pixel_inputs [get_ports {pix_in_data[*] pix_in_valid}]
+set_input_delay -clock pix_in_clk -max 6.5 $pixel_inputs
+set_input_delay -clock pix_in_clk -min 1.0 $pixel_inputs
+set_input_delay -clock pix_in_clk -clock_fall -max 6.5 -add_delay $pixel_inputs
+set_input_delay -clock pix_in_clk -clock_fall -min 1.0 -add_delay $pixel_inputs
+
+# Pixel output bus before each edge of the forwarded clock
+set pixel_outputs [get_ports {pix_out_data[*] pix_out_valid}]
+set_output_delay -clock pix_out_clk -max 4.0 $pixel_outputs
+set_output_delay -clock pix_out_clk -min 0.0 $pixel_outputs
+set_output_delay -clock pix_out_clk -clock_fall -max 4.0 -add_delay $pixel_outputs
+set_output_delay -clock pix_out_clk -clock_fall -min 0.0 -add_delay $pixel_outputs
+
+# Bound the forwarded clock within half a pixel period
+# The port is the forwarded clock's own source, so it is timed as data from
+# the pixel clock pin, which keeps it an endpoint with a checked arrival.
+set_output_delay -clock pix_in_clk -max 0.0 [get_ports pix_out_clk]
+set_output_delay -clock pix_in_clk -min 0.0 [get_ports pix_out_clk]
+
+# SPI against the rising edge of spi_sclk
+set_input_delay -clock spi_sclk -max 18.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sclk -max 18.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# Bound the asynchronous reset
+# rst_n asserts asynchronously and is released through synchronizers, so only
+# its delay to the reset pins and synchronizers is bounded and hold is not checked.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Bound the interrupt output
+# irq is a level that the SoC samples asynchronously, so only its delay is bounded.
+set_output_delay -clock clk 0.0 [get_ports irq]
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
+set_false_path -hold -to [get_ports irq]
+
+# Bound the pixel and core crossings
+# The FIFOs pass Gray pointers through synchronizers and hold their data words
+# until the pointer has crossed, so each path needs only a bound below the core period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_in_clk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_in_clk]
+set_false_path -hold -from [get_clocks pix_in_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_in_clk]
+
+# Bound the SPI and core crossings
+# Register requests cross by a toggle and a synchronizer with address and data
+# held stable, and read data is held for a dummy byte before spi_sclk samples it.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]

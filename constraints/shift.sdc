@@ -1,0 +1,34 @@
+# Scan shift mode
+
+# Find the shared pieces
+# The flow reads a copy of this file from its own results folder, so fall back
+# to the project's constraints folder, relative to the project's root.
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraints_dir environment.sdc]]} {
+  set constraints_dir [file normalize constraints]
+}
+
+# Create the core clock at the tester's shift rate
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Propagate the clock once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold the test controls in shift
+# In test mode every register runs on clk through the clock muxes, and scan_en
+# selects the scan inputs and opens every clock gate.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join $constraints_dir environment.sdc]
+
+# Tester inputs and strobes at a quarter of the period
+set tester_inputs [get_ports {pix_in_data[*] pix_in_valid pix_in_clk spi_sclk spi_cs_n spi_mosi rst_n}]
+set_input_delay -clock clk -max 10.0 $tester_inputs
+set_input_delay -clock clk -min 0.0 $tester_inputs
+set_output_delay -clock clk -max 10.0 [all_outputs]
+set_output_delay -clock clk -min 0.0 [all_outputs]

@@ -1,0 +1,69 @@
+# Shared session setup
+
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project_root/build/langresse"}]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+file mkdir $build_dir/reports
+
+# Pin the thread count
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+
+# Read the physical views
+proc read_physical_views {} {
+  global platform_dir sram_dir macro_names
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/sg13g2_io.lef
+  read_lef $platform_dir/lef/bondpad_70x70.lef
+  foreach name $macro_names {
+    read_lef $sram_dir/lef/$name.lef
+  }
+}
+
+# Read the slow and fast timing views
+proc read_timing_views {} {
+  global platform_dir sram_dir macro_names
+  define_corners slow fast
+  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  foreach name $macro_names {
+    read_liberty -corner slow $sram_dir/lib/${name}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${name}_fast_1p32V_m55C.lib
+  }
+}
+
+# Load a saved stage
+proc load_stage {odb} {
+  read_timing_views
+  read_db $odb
+  read_checked_sdc
+  source $::platform_dir/setRC.tcl
+}
+
+# Set the routing layers and the estimate
+# Signals stay below the grid's layers, and the choice is kept in the
+# database for the floorplan check.
+proc set_routing {} {
+  set layers Metal2-Metal5
+  set_routing_layers -signal $layers -clock $layers
+  source $::platform_dir/setRC.tcl
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block routing_layers]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block routing_layers $layers
+  } else {
+    $property setValue $layers
+  }
+}
+
+# Report progress
+proc step {text} {
+  puts "\n== [clock format [clock seconds] -format %H:%M:%S] $text"
+}
+
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
