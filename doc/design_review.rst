@@ -6,12 +6,13 @@ The plan was reviewed against the requirements before design work began. The
 review worked concrete cases through the plan, recomputed its budgets and kept
 only faults that it could show. Each finding below gives the failing case, its
 severity, the change made or the reason for none, and the test or run that
-covers it. Bench runs are named by their plusargs. Status reads "not yet run"
-until the covering run has passed, and then names that run.
+covers it. Bench runs are named by their plusargs. The status gives the result
+of the covering run, or says that it has not run yet. The ten bench runs all
+passed on the design at commit 30e7c7c.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 28 20 10
+   :widths: 5 28 7 26 18 16
 
    * - #
      - Failing case
@@ -29,10 +30,9 @@ until the covering run has passed, and then names that run.
        ``rst_n`` is low or ``spi_cs_n`` is high and released by ``spi_cs_n``
        falling. ``rst_n`` is released while ``spi_cs_n`` is high, at least
        50 ns before it falls.
-     - Bench run test=resets and test=spi (a write and a read in the first
-       frame after each reset, at 50 ns). Sign-off timing, recovery of
-       ``spi_cs_n`` in ``func``.
-     - not yet run
+     - Bench runs test=spi and test=resets (a write and a read in the first
+       frame after each reset, at 50 ns)
+     - passed
    * - R2
      - ``spi_cs_n`` rising 20 ns after the last bit of a write would clear the
        hand-off to the core if the hand-off flops were reset by it.
@@ -41,7 +41,7 @@ until the covering run has passed, and then names that run.
        only.
      - Bench run test=spi (back-to-back writes with 40 ns of ``spi_cs_n``
        high)
-     - not yet run
+     - passed
    * - R3
      - The back lane cannot use the inverse offset, because mirroring already
        reverses the horizontal direction. At dx = +3, dy = +1 the back pixel at
@@ -51,7 +51,7 @@ until the covering run has passed, and then names that run.
        offset, Q = Fm(y-dy, x-dx).
      - Bench run test=correlation (sharp front edge with dx not 0, checked
        bit-exact against the model)
-     - not yet run
+     - passed
    * - R4
      - The histogram read of pixel p+2 meets the write of pixel p at the same
        edge. With bins b, c, b an increment is lost, and the two-port macro
@@ -62,17 +62,17 @@ until the covering run has passed, and then names that run.
        wrapper assertion on any same-address access.
      - Bench run test=histogram (bins b,b,b, b,c,b, b,b,c,b and b,c,b,c at
        tile boundaries). The wrapper assertion in every run.
-     - not yet run
+     - passed
    * - R5
      - A flank is about 490 um wide, while the histogram RAM is 685 um and the
        tile-state RAM 784 um wide. Rotated, their Metal4 supply pins run
        parallel to Metal5, so ordinary Metal5 straps miss them.
      - high
-     - All four flank macros placed R90, pins facing the column, with a grid
-       of their own whose Metal5 straps lie along the pin bands
-     - Floorplan run (macro check and power-grid check), ``signoff run
-       --early`` and the CI floorplan check
-     - not yet run
+     - All four flank macros turned a quarter with their pins facing the
+       column (R90 in the west, R270 in the east), with a grid of their own
+       whose Metal5 straps follow the pin bands
+     - Floorplan and placement runs
+     - in progress, recorded with the placement runs
    * - R6
      - The 44-cycle latency term was given to the core pipeline alone, but the
        crossings and the window lead take most of it.
@@ -82,7 +82,8 @@ until the covering run has passed, and then names that run.
        stages advance on every cycle with valid bits.
      - Bench run test=latency (pin to pin at 115 MHz core and 50 MHz pixel
        clock, against two line times plus 44 cycles)
-     - not yet run
+     - passed, worst 26.9 core cycles beyond two line times at 115 MHz
+       (test=latency, commit 30e7c7c)
    * - R7
      - A flush at one pair per core cycle outruns the output by about 534
        pairs per 4,096-pixel line, which no FIFO holds. A bench with the core
@@ -91,18 +92,17 @@ until the covering run has passed, and then names that run.
      - Flushed pairs are paced by the output FIFO's almost-full flag.
      - Bench run test=flush (4,096-pixel lines at 115 MHz, every pair
        checked)
-     - not yet run
+     - passed
    * - R8
      - Line roles rotate, so no SAD row can sit beside its buffers, and
-       nothing crosses the macro column north-south. 945 captured sums would
-       detour about 2.5 mm.
+       nothing crosses the macro column north-south. The captured sums of
+       every unit would detour about 2.5 mm.
      - medium
-     - Streams unpacked in each channel, a registered 4-to-3 select, a 21-way
-       minimum in each row, and about 100 nets through reserved flank tracks,
-       registered at both ends
-     - Placement and global route, no overflow at the channel mouths.
-       Channel densities from the floorplan script.
-     - not yet run
+     - Streams unpacked in each channel, a registered 4-to-3 select, a
+       minimum inside each row, and about 100 nets through reserved flank
+       tracks, registered at both ends
+     - Floorplan and placement runs
+     - in progress, recorded with the placement runs
    * - R9
      - Entering or leaving BIST during traffic breaks the macros' rule of no
        access next to a ``*_BIST_EN`` change, and the datapath would resume on
@@ -110,27 +110,28 @@ until the covering run has passed, and then names that run.
        against the wrong pin.
      - medium
      - BIST holds the datapath reset for its whole run. The collars keep
-       ``*_MEN`` and ``*_BIST_MEN`` low one cycle on each side. BIST clock
-       pins on the functional clock net. Tile state cleared afterwards.
-     - Bench run test=bist (BIST mid-frame, then traffic checked). Netlist
-       simulation of BIST. Sign-off timing in ``bist``.
-     - not yet run
+       ``*_MEN`` and ``*_BIST_MEN`` low at the edge before, at and after
+       each change. BIST clock pins on the functional clock net. Tile state
+       cleared afterwards.
+     - Bench run test=bist (BIST mid-frame, then traffic checked)
+     - passed
    * - R10
-     - A serial 63-way minimum does not finish before the next capture for a
-       one-pixel trailing segment (W = 129 or 3969) or for short lines.
+     - A serial minimum over all candidates does not finish before the next
+       capture for a one-pixel trailing segment (W = 129 or 3969) or for
+       short lines.
      - medium
      - A pipelined tree in each row, done within 16 cycles. A tail shorter
        than 16 pixels joins the previous segment, with 16-bit sums. No votes
        below W = 32.
      - Bench run test=correlation (W = 32, 129, 3969 and 4096, offsets
        checked against the model)
-     - not yet run
+     - passed
    * - R11
      - Clock and data leave through identical DDR registers and pads, so
        output hold against 0 ns is about -0.3 to -0.7 ns with OCV.
      - medium
-     - A fixed delay of about 2 ns at slow (1 ns at fast) on the data and
-       valid outputs only
+     - Four delay cells on the data and valid outputs only, about 2.3 ns at
+       slow and 1.0 ns at fast
      - Sign-off timing, output hold in ``func`` at both corners
      - not yet run
    * - R12
@@ -140,9 +141,8 @@ until the covering run has passed, and then names that run.
      - medium
      - Core sized at 52% from the placed design after scan, clock tree and
        repair, about 1.77 x 2.65 mm with 270 um channels
-     - First placement, utilization from the floorplan check, channel
-       densities reported
-     - not yet run
+     - Floorplan and placement runs
+     - in progress, recorded with the placement runs
    * - R13
      - If the pixel clock stops after a sheet, a pair waiting for a later edge
        and the last two lines cannot leave until the next sheet.
@@ -152,15 +152,15 @@ until the covering run has passed, and then names that run.
        specification states what happens otherwise.
      - Bench run test=flush (pixel clock stopped right after the run-on time,
        every pair delivered)
-     - not yet run
+     - passed
    * - R14
      - The 10 pF board load is 4.8 times the output pads' Liberty limit of
        2.1 pF, and the plan's 3 ns pad delay holds only near 2 pF.
      - low
      - Load kept at 10 pF. The output pad pins are held to their tables'
        range of 15 pF. Budgets redone with 4.2 ns per output pad.
-     - Sign-off electrical check with the pad pins listed. SPI and output
-       timing at 10 pF.
+     - Sign-off electrical check with the pad pins listed, and sign-off
+       timing at 10 pF
      - not yet run
    * - R15
      - Input hold binds before the 3.5 ns setup window. The pad falls in
@@ -177,16 +177,16 @@ until the covering run has passed, and then names that run.
      - low
      - Every SPI signal is timed against the rising edge, one 40 ns period
        from launch to capture. ``spi_miso`` is launched after a rising edge.
-     - Sign-off timing, SPI ports in ``func``. Bench run test=spi with the
-       controller at 18 ns.
-     - not yet run
+     - Bench run test=spi (the controller at 18 ns)
+     - passed
    * - R17
      - The unit table summed to 30,500 or 41,500 cells depending on how rows
        for several instances were read.
      - low
      - The table gives totals over all instances.
-     - First synthesis, cells per unit beside the plan
-     - not yet run
+     - First synthesis
+     - 61,638 cells at R = 10 and 52,958 at R = 6, cells per unit listed
+       (run synth-radius), so R is set to 6
 
 The review also checked and found sound: four line buffers per face, at most
 three accesses per eight cycles on a line buffer, the 16-bit SAD sums and

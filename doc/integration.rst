@@ -61,8 +61,9 @@ Every output is signed off with 10 pF of board load. At that load an output pad
 takes about 4.2 ns at the slow corner, and the output timing in the interface
 guide already includes it. Keep the traces of ``pix_out_clk`` and
 ``pix_out_data`` matched, because the SoC captures each word on the clock edge
-that follows its launch. The data changes about 1 to 2 ns after each edge of
-``pix_out_clk``, so the SoC's hold requirement must be below 1 ns.
+that follows its launch. The SoC's hold requirement must stay below the delay
+from each edge of ``pix_out_clk`` to the data change at the fast corner, which
+the interface guide gives.
 
 Reset and start-up
 ==================
@@ -84,13 +85,15 @@ vertical blanking. The registers keep their values.
 Memory BIST
 ===========
 
-#. Write BIST_CONTROL to 1. The datapath is held in reset for the whole run,
-   so stop the front end first or accept that the frame in progress is lost.
-#. Wait for IRQ_STATUS bit 5, or poll BIST_STATUS bit 0.
+#. Write BIST_CONTROL to 1, after it has been 0. The datapath is held in
+   reset for the whole run, so stop the front end first or accept that the
+   frame in progress is lost.
+#. Wait for IRQ_STATUS bit 5, or poll BIST_STATUS bit 0. The run time is
+   given in *Langresse-STC interface*, section Memory BIST.
 #. Read BIST_STATUS. Bit 1 is 1 on a failure, and bits 15:4 name the failing
    memories.
-#. Write BIST_CONTROL to 0, then poll STATUS.ready before you restart the
-   front end.
+#. Write BIST_CONTROL to 0, which releases the datapath, then poll
+   STATUS.ready before you restart the front end.
 
 Scan test
 =========
@@ -103,8 +106,9 @@ Set ``test_mode`` to 1. Every flop then runs on ``clk`` and every reset follows
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed design into
-``build/langresse/handoff/``.
+The views are built from the routed design into ``build/langresse/handoff/``.
+The flow does not reach routing yet, so the Makefile has no target for them
+and none has been built.
 
 .. list-table::
    :header-rows: 1

@@ -36,15 +36,17 @@ Ports
      - out
      - ``pix_out_clk``, both edges
      - Output word, laid out like the input. In test mode bits 7:0 are the
-       scan outputs of chains 0 to 7.
+       scan outputs of chains 0 to 7 and bits 15:8 are held at 0.
    * - ``pix_out_valid``
      - out
      - ``pix_out_clk``, both edges
-     - 1 marks a word
+     - 1 marks a word. Held at 0 in test mode.
    * - ``pix_out_clk``
      - out
      -
-     - Copy of ``pix_in_clk``, launched like the data
+     - Copy of ``pix_in_clk``, launched like the data. It keeps running
+       through every reset while ``pix_in_clk`` runs. Held at 0 in test
+       mode.
    * - ``spi_sclk``
      - in
      -
@@ -60,11 +62,11 @@ Ports
    * - ``spi_miso``
      - out
      - ``spi_sclk`` rising
-     - Read data, MSB first. 0 outside read data.
+     - Read data, MSB first. 0 outside read data and in test mode.
    * - ``irq``
      - out
      - asynchronous
-     - Interrupt, active high level
+     - Interrupt, active high level. Held at 0 in test mode.
    * - ``clk``
      - in
      -
@@ -99,8 +101,9 @@ All figures are at the pins with 10 pF on every output.
    * - ``pix_out_data``, ``pix_out_valid``
      - The word launched on an edge of ``pix_out_clk`` is valid at least
        4.0 ns before the next edge, where you capture it. It does not change
-       before the edge on which it was launched. It changes about 2 ns after
-       that edge (about 1 ns at the fast corner).
+       before the edge on which it was launched. It changes about 2.3 ns
+       after that edge at the slow corner and about 1.0 ns at the fast
+       corner.
    * - ``spi_mosi``, ``spi_cs_n``
      - Driven at most 18 ns and at least 0 ns after a rising edge of
        ``spi_sclk``. Captured on the next rising edge.
@@ -135,7 +138,8 @@ F    V    H    XY    Meaning at the input
 F is ignored on input. The codes act as follows.
 
 * A SAV with V = 0 starts an active line. If no frame is open, it also opens a
-  frame (frame start), and that line is line 0.
+  frame (frame start), and that line is line 0. A SAV inside an active line is
+  ignored.
 * An EAV with V = 0 ends the active line.
 * Any valid code with V = 1 ends an open frame (frame end) and starts the flush
   of its last two lines. With no frame open it is ignored.
@@ -144,15 +148,22 @@ F is ignored on input. The codes act as follows.
 The frame's first line sets the line length W, from 1 to 4,096 pixels. A first
 line longer than 4,096 is cut to 4,096. A later line of another length sets
 IRQ_STATUS bit 2. Its extra pixels are dropped, or it is padded up to W with
-pixels of 0x80 on both faces. The full function needs W from 32 to 4,096.
-Shorter lines are corrected but do not steer the registration. Input words are
-dropped while STATUS.ready is 0.
+pixels of 0x80 on both faces. A first line without pixels also sets IRQ_STATUS
+bit 2 and is not counted, so the next line becomes line 0. A frame that ends
+without a counted line is not counted, sets no frame done, has no flush and
+produces no output. The full function needs W from 32 to 4,096. Shorter lines
+are corrected but do not steer the registration. Input words are dropped while
+STATUS.ready is 0.
 
 A code error is a word 0xFFFF that is not followed by 0x0000, 0x0000 and a valid
 XY word (both bytes equal, bit 7 set, protection bits right). The failed code's
 words, up to and including the first word that does not fit, are dropped. If
 that word is 0xFFFF, it also starts a new code. CODE_ERRORS counts the error and
 IRQ_STATUS bit 1 is set.
+
+Each line needs horizontal blanking for its line change in the core.
+*Langresse-STC specification*, section Pipeline and latency, gives how much for
+the core clock that you use.
 
 Keep the pixel clock running, and send no frame start, for two line times plus
 44 core cycles after the code that ends a frame. *Langresse-STC
@@ -163,16 +174,18 @@ Pixel output
 ============
 
 The output uses the same code scheme. Each active line is a SAV (XY = 0x80), W
-corrected pixel words and an EAV (0x9D). After the last line of a frame comes
-one blanking line without pixels, a SAV (0xAB) and an EAV (0xB6), which marks
-the frame end. Corrected pixels lie between 1 and 254, so they never look like a
-code.
+corrected pixel words and an EAV (0x9D). The SAV of the next line follows the
+EAV at once, so the idle time between two lines comes after the SAV and before
+the first pixel. After the last line of a frame comes one blanking line without
+pixels, a SAV (0xAB) and an EAV (0xB6), which marks the frame end. Corrected
+pixels lie between 1 and 254, so they never look like a code.
 
 Words leave on both edges of ``pix_out_clk``, in pairs. The first word of a pair
 is launched on a rising edge and the second on the following falling edge. An
-idle word has ``pix_out_valid`` = 0 and data 0x0000, and pads a pair with an odd
-word. Idle words can therefore come anywhere between valid words, and you must
-take only the words with ``pix_out_valid`` = 1.
+idle word has ``pix_out_valid`` = 0 and data 0x0000. A word without a partner
+waits for the next word, and it leaves paired with an idle word when no other
+word has come for 31 core cycles. Idle words can therefore come anywhere between
+valid words, and you must take only the words with ``pix_out_valid`` = 1.
 
 SPI
 ===
@@ -271,7 +284,8 @@ value. Counters saturate.
      - RW
      - 0x0000
      - [4:0] tile column t, [5] parity word q, [8] face (0 front, 1 back).
-       A write starts a readback of that tile-state word.
+       Bits 9, 7 and 6 read 0. A write starts a readback of that tile-state
+       word.
    * - 0x07
      - TILE_OFFSET
      - RO
@@ -327,12 +341,13 @@ value. Counters saturate.
      - FRAME_HEIGHT
      - RO
      - 0x0000
-     - [12:0] H of the last completed frame
+     - [12:0] H of the last completed frame, updated when its flush
+       completes
    * - 0x12
      - FRAME_COUNT
      - RO
      - 0x0000
-     - [15:0] completed frames, wraps
+     - [15:0] completed frames, wraps, counted when the flush completes
    * - 0x13
      - STATUS
      - RO
@@ -348,7 +363,9 @@ parameters used in tile rows of parity q. TILE_OFFSET, TILE_COEFF and
 TILE_WHITE hold that word's values 8 core cycles after the write is handed to
 the core. Any later SPI read frame sees them. Their values are not defined
 before the first readback, and a readback made while STATUS.ready is 0 returns
-undefined values.
+undefined values. The readback returns the word as stored. A lane writes its
+coefficient back only at the end of each run, so while traffic runs TILE_COEFF
+can lag the lane's working value by one run.
 
 A write to CONTROL, BLANK_THRESHOLD or LMS_STEP takes effect a few core cycles
 after it is handed to the core. The first pixel that uses the new value is not
@@ -359,7 +376,8 @@ Interrupts
 
 An event sets its IRQ_STATUS bit, which stays set until you write 1 to it.
 ``irq`` is 1 while any bit is set in both IRQ_STATUS and IRQ_MASK. It comes from
-a register in the core clock domain.
+a register in the core clock domain and follows a change of IRQ_STATUS or
+IRQ_MASK one core cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -381,13 +399,27 @@ a register in the core clock domain.
        4,096
    * - 3
      - Input FIFO overflow
-     - A captured word finds the input FIFO full
+     - A valid input word finds its lane of the input FIFO full
    * - 4
      - Early frame dropped
      - A frame starts while the previous frame is flushing
    * - 5
      - BIST done
      - The march ends, with BIST_STATUS valid
+
+Memory BIST
+===========
+
+A run starts when BIST_CONTROL.bist_run changes from 0 to 1 while no run is in
+progress. Writing 1 while the bit is already 1 starts nothing, so write 0 and
+then 1 to run again. A run asserts the datapath reset at once and takes 10,288
+core cycles, about 89.5 us at 115 MHz. STATUS bit 3 is 1 meanwhile.
+
+At the start of a run BIST_STATUS.done, BIST_STATUS.fail and the failing-memory
+mask are cleared. At its end the fail bit and the mask are loaded, and
+BIST_STATUS.done and IRQ_STATUS bit 5 are set. The datapath reset stays
+asserted while bist_run is 1. Write it to 0 to release the datapath, and wait
+for STATUS.ready before you send input.
 
 Concurrent requests
 ===================
@@ -418,15 +450,17 @@ follows, or the order is free as stated.
    * - BIST started during traffic
      - The datapath reset asserts at once. The frame in progress is lost, and
        the output stops at a word boundary.
+   * - BIST_CONTROL.bist_run cleared while a run is in progress
+     - The run completes, and the datapath reset is released at its end
    * - The same histogram bin on consecutive pixels
      - Every increment counts
    * - A frame start during the flush of the previous frame
      - The flush completes. The early frame's words are dropped and IRQ_STATUS
        bit 4 is set. The next frame start after the flush and after the early
        frame's end code opens a frame.
-   * - A captured word with the input FIFO full
-     - The word is dropped, counted in FIFO_ERRORS[7:0] and flags IRQ_STATUS
-       bit 3
+   * - Valid input words with their lanes of the input FIFO full
+     - The words are dropped. FIFO_ERRORS[7:0] counts one overflow for each
+       pixel clock cycle that lost a word, and IRQ_STATUS bit 3 is set.
    * - A word for the output FIFO with the FIFO full
      - The word is dropped and counted in FIFO_ERRORS[15:8]
    * - A code error

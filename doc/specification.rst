@@ -18,7 +18,7 @@ Data flow
 
 The front end sends one 16-bit word on each edge of its 50 MHz forwarded clock,
 so 100 million pairs per second arrive. The input capture at the west pads
-writes every captured word into the input FIFO. The code parser reads the FIFO
+writes every valid word into the input FIFO. The code parser reads the FIFO
 in the core clock domain, finds the line and frame codes, counts columns and
 lines, and writes each face's pixels into its line store.
 
@@ -26,7 +26,7 @@ Line y can be processed only when back line y+1 is complete, because the
 mirrored back pixel of front column x is back column W-1-x. The arrival of input
 pair (y+2, x) therefore releases column x of line y. Each line store reads its
 stored lines as 8-bit streams. The correlator compares the front line with three
-mirrored back lines over 63 candidate offsets, and its votes become a smoothed
+mirrored back lines over 39 candidate offsets, and its votes become a smoothed
 offset per 128 x 128 tile. Each face's histogram tracks paper white per tile.
 Each face's lane reads the other face's pixel at the tile's offset from its
 register window, corrects its own pixel and adapts the tile's bleed coefficient
@@ -41,7 +41,8 @@ almost-full flag, because the core is faster than the output.
 Units
 =====
 
-The cell counts are the planned totals over all instances of a unit.
+The cell counts are the planned totals over all instances of a unit, for the
+planned search range of ±10.
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +66,11 @@ The cell counts are the planned totals over all instances of a unit.
        three mirrored read streams
      - 3,000
    * - ``correlator_bank``
-     - 63 SAD units over 128-pixel segments, a 21-way minimum in each row,
+     - 39 SAD units over 128-pixel segments, a 13-way minimum in each row,
        the final minimum, the votes
      - 14,000
    * - ``register_window`` x2
-     - Per lane, 3 lines x 21 taps of the other face, tap select by the
+     - Per lane, 3 lines x 13 taps of the other face, tap select by the
        tile's offset
      - 2,000
    * - ``histogram`` x2
@@ -102,10 +103,13 @@ The cell counts are the planned totals over all instances of a unit.
      - 30,500
 
 The parameter ``SEARCH_RADIUS`` (R below) sets the horizontal search range to
-±R. It is 10 as planned, and any value from 6 to 12 is accepted. The bank has
-3 x (2R + 1) SAD units. After the first synthesis R is set, within that range,
-to the value whose cell count comes nearest 31,000. Throughput does not depend
-on it. The value is changed only at its default in ``langresse_core``.
+±R. The bank has 3 x (2R + 1) SAD units, and each register window holds 3 lines
+x (2R + 1) taps. The plan sets R to 10 and accepts any value from 6 to 12. The
+first synthesis at R = 10 came out near twice the planned 31,000 cells
+(*Langresse-STC design review*, finding R17), so R is 6, the accepted value
+nearest the plan. The bank therefore has 3 x 13 = 39 SAD units, and each window
+holds 3 lines x 13 taps. Throughput does not depend on R. The value is changed
+only at its default in ``langresse_core``.
 
 Pipeline and latency
 ====================
@@ -133,15 +137,16 @@ cycles are divided as follows.
    :widths: 30 12 58
 
    * - Part
-     - Core cycles
+     - Budget (core cycles)
      - Contents
    * - Input crossing
      - about 9
      - Pad, DDR capture, FIFO write, Gray pointer synchronizer, read register
    * - Window lead
      - about 11
-     - The R steps before column 0 where the line blanking is too short to
-       hold them (eight code words are 9.2 core cycles, R = 10 steps)
+     - The R steps and the three line-change cycles before column 0, where
+       the line blanking cannot hold them. At R = 6 they take 9 core cycles,
+       which the eight code words (9.2 core cycles) hold at 115 MHz.
    * - Datapath
      - at most 13
      - Line-buffer read, unpack, 4-to-3 select, window tap select, LMS
@@ -154,8 +159,9 @@ cycles are divided as follows.
      - 44
      -
 
-The bench measures this latency pin to pin with the core at 115 MHz and the
-pixel clock at 50 MHz.
+The bench run test=latency measures this latency pin to pin with the core at
+115 MHz and the pixel clock at 50 MHz. The measured worst case is given in
+*Langresse-STC design review*, finding R6.
 
 Memories
 ========
@@ -199,7 +205,8 @@ in every eight cycles, so its single port is busy in at most three of eight
 cycles. Each stream reads one word ahead, which absorbs a read that must wait
 for the write. Each buffer's read data is unpacked to 8-bit streams in its own
 channel, and every SAD row and register window picks its three lines from the
-four buffers through a registered 4-to-3 select.
+four buffers through a registered 4-to-3 select. The rotation continues across
+frames, so the first line of a frame can land in any of the four buffers.
 
 Histogram RAMs
 --------------
@@ -235,20 +242,32 @@ Tile-state RAMs
 
 Each face's 64x64 RAM holds two words per tile column, addressed {q, t}. Word q
 holds the parameters for tile rows of parity q and the vote sums of the latest
-tile row of that parity. The single port serves four kinds of access.
+tile row of that parity. The coefficient k carries across tile rows, so it is
+kept in both words of a tile. The single port serves the following accesses.
 
 * Prefetch: a lane reads the next run's tile word before the run starts, once
   per 128 columns.
-* Write-back: at a run's end the lane writes the tile's final coefficient.
+* Write-back: at a run's end the lane writes the tile's final coefficient to
+  both words of the tile.
 * Votes (front face): one read-modify-write of the tile's sums per segment.
 * Commit: during tile row n+1, each tile's sums and histogram result for row n
   are turned into the parameters for row n+2 and written to word n & 1.
+* Readback: one read for each TILE_SELECT write.
 
-Per 128 columns at most four accesses are needed, so the commit and a register
-readback fit in the remaining cycles. A prefetch of a word whose write-back is
-still pending receives the written value by forwarding. This happens when a
-line has a single tile column. Votes and commit never share a word, because
-they work on different parities.
+A run can start before the write-back of the previous run of its tile has
+reached the RAM, which happens when a line has a single tile column. The
+pending write-back then patches the prefetched word. Votes and commit never
+share a word, because they work on different parities.
+
+The commit of tile row n waits 32 core cycles after tile row n+1 starts, so that
+the votes of row n's last segments arrive first. It then writes all 32 tiles of
+word n & 1. Tiles beyond the line width get dx = 0, dy = 0 and paper white 248.
+Counted from the start of tile row n+1, the commit takes about 130 core cycles
+plus 16 cycles of histogram reads for each tile column in use, and it must
+finish before tile row n+2 starts. A tile row of 128 lines with W >= 32 lasts
+far longer. A frame of a few short lines can start the next tile row earlier.
+The commit is then cut short, and the tiles that it has not reached keep their
+old words, which the definition in section Processing does not cover.
 
 Processing
 ==========
@@ -310,7 +329,8 @@ For each segment and each candidate (dx, dy) with dx in -R..R and dy in
 The sums are 16 bits and cannot overflow. The winner has the lowest SAD. Ties
 go to the lowest candidate index i = (dy+1)(2R+1) + (dx+R). Then, if SAD(0, 0)
 equals the winning SAD, the winner is (0, 0). The search for a segment ends
-within 16 core cycles of its last column.
+within 16 core cycles of its last column, and the vote reaches the tile state 8
+core cycles after that column.
 
 If CONTROL.track_en is 1, the winner is added to the sums of front tile
 t = (segment start) >> 7 in the current tile row: sum_dx += dx and
@@ -408,6 +428,38 @@ Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test
 enable on ``scan_en``. They gate the BIST controller, the correlator bank on its
 stream steps, the register windows and the histogram scan logic.
 
+Pixel crossings
+===============
+
+The input FIFO stores valid words only, so idle input lets the reader catch
+up. It has one lane for the words captured on rising edges of ``pix_in_clk``
+and one for the falling edges, 16 words each. Each word is tagged with its
+place in the input order, and the reader in the ``clk`` domain takes the lane
+head that holds the next place, so the words leave in input order. A valid word
+that finds its lane full is dropped. The overflow is counted once for each
+pixel clock cycle that lost a word.
+
+The output side turns the lanes' pixels into words. It inserts a SAV before the
+first pixel of a frame, an EAV after the last pixel of each line, and the
+frame-end blanking line after the last line. The SAV of the next line follows
+the previous EAV at once, because the output has no spare slot inside a frame.
+Words are packed in pairs, and each entry of the 32-entry output FIFO holds one
+pair, a rising-edge word and then a falling-edge word. A word without a partner
+waits for the next one. It is padded with an idle word only after a pause, given
+in *Langresse-STC interface*, section Pixel output, because padding during
+traffic would cost output bandwidth. The almost-full flag is raised at 8 entries
+and stops the release of columns. The read side pops one entry on every
+``pix_out_clk`` cycle and launches a pair of idle words when the FIFO is empty.
+
+Data, valid and the forwarded clock each leave through a DDR register on the
+output branch of the pixel clock. The data and valid registers are reset by
+``rst_n``, and the datapath reset reaches them only through the FIFO's empty
+flag, so it cuts the output at a word boundary. The clock's register has no
+reset, so ``pix_out_clk`` keeps running through every reset while
+``pix_in_clk`` runs. Four delay cells follow each data and valid register and
+give the output hold its margin. The resulting delay after each clock edge is
+given in *Langresse-STC interface*, section Port timing.
+
 Resets
 ======
 
@@ -433,14 +485,16 @@ drives every reset directly and the SPI frame reset is ``rst_n`` alone.
      - Everything: registers to their reset values, SPI frame logic and the
        SPI hand-off flops, the BIST controller, and all that the datapath
        reset clears
-     - 100 ns, and released while ``spi_cs_n`` is high at least 50 ns before
-       ``spi_cs_n`` falls
+     - The longer of 100 ns and four core cycles with ``clk`` running.
+       Released while ``spi_cs_n`` is high, at least 50 ns before
+       ``spi_cs_n`` falls.
    * - Datapath reset
      - Code parser, line stores, correlator, register windows, histograms,
-       lanes, tile state, tile-row counter, output logic, both pixel sides and
-       both sides of each FIFO. The values that these units supply to
-       FRAME_WIDTH, FRAME_HEIGHT, FRAME_COUNT and STATUS return to 0. The
-       registers themselves keep their values.
+       lanes, tile state, tile-row counter, output logic, both pixel sides
+       except the output launch registers, and both sides of each FIFO. The
+       values that these units supply to FRAME_WIDTH, FRAME_HEIGHT,
+       FRAME_COUNT and STATUS return to 0. The registers themselves keep
+       their values.
      - SOFT_RESET.datapath held at 1 for 200 ns. BIST holds it for the whole
        run.
    * - ``spi_cs_n`` high
@@ -450,16 +504,19 @@ drives every reset directly and the SPI frame reset is ``rst_n`` alone.
      - 40 ns between frames
 
 Every reset asserts asynchronously, so no pipeline needs a long pulse to be
-cleared. The lengths come from the clocks. ``rst_n`` is held five pixel clock
-periods, so each pixel-side synchronizer sees several edges with its input low
-and every domain is released after ``rst_n`` rises, with the pad and reset
-network delays covered many times over. The datapath reset starts in the
-``clk`` domain and reaches the pixel domains through synchronizers, so it is
-held twice as long. A SOFT_RESET write sequence meets this by itself, because
-the frame that clears the bit takes at least 32 SPI clock periods (1.28 us). The
-50 ns from ``rst_n`` rising to ``spi_cs_n`` falling covers the recovery of the
-SPI hand-off flops, which are released without a synchronizer, and the two core
-cycles that the ``clk`` domain needs to leave reset.
+cleared. The lengths come from the clocks. The 100 ns of ``rst_n`` are five
+pixel clock periods, so each pixel-side synchronizer sees several edges with its
+input low and every domain is released after ``rst_n`` rises, with the pad and
+reset network delays covered many times over. The BIST collars have no reset and
+settle from the controller's reset values within four core cycles, so ``rst_n``
+must also span four cycles of a running ``clk``. This binds when ``clk`` runs
+below 40 MHz. The datapath reset starts in the ``clk`` domain and reaches the
+pixel domains through synchronizers, so it is held twice as long. A SOFT_RESET
+write sequence meets this by itself, because the frame that clears the bit takes
+at least 32 SPI clock periods (1.28 us). The 50 ns from ``rst_n`` rising to
+``spi_cs_n`` falling covers the recovery of the SPI hand-off flops, which are
+released without a synchronizer, and the two core cycles that the ``clk`` domain
+needs to leave reset.
 
 After the datapath reset is released, whether by itself or with ``rst_n``, the
 tile-state and histogram RAMs are cleared (64 and 512 words, in parallel). This
@@ -518,15 +575,18 @@ test mode the scan outputs are muxed onto ``pix_out_data[7:0]``. Shift runs at
 end of their chains, after every rising-edge flop, so each chain changes edge
 only once.
 
-Memory BIST runs at 115 MHz on ``clk``. Setting BIST_CONTROL.bist_run to 1
-asserts the datapath reset at once and starts a march on all twelve memories in
-parallel over a broadcast bus. Each collar returns a sticky fail bit. The
-collars hold every ``*_MEN`` and ``*_BIST_MEN`` low for one cycle on each side
-of a ``*_BIST_EN`` change, because the macros allow no access then. The 64-word
-memories ignore addresses from 64 up. When the march ends, BIST_STATUS.done and
-IRQ_STATUS bit 5 are set and BIST_STATUS gives the result. Writing bist_run to
-0 releases the datapath reset, and the initialisation then clears the tile
-state and histograms.
+Memory BIST runs at 115 MHz on ``clk``. A run asserts the datapath reset at
+once and tests all twelve memories in parallel over a broadcast bus. It runs
+March C- twice, once on the solid background and once on the inverted one. In
+the two-port histogram memories even words are written on port B and read on
+port A, and odd words the other way round, so both ports are tested for reads
+and for writes. The 64-word memories ignore addresses from 64 up. Each collar
+compares the read data and returns a sticky fail bit. The macros allow no
+access next to a ``*_BIST_EN`` change, so the collars hold every ``*_MEN`` and
+``*_BIST_MEN`` low at the edge before, at and after each change. When the
+datapath reset is released, the initialisation clears the tile state and
+histograms again. How a run is started and read is given in *Langresse-STC
+interface*, section Memory BIST.
 
 Pads
 ====
@@ -570,10 +630,10 @@ tall, sized for 52% utilization.
 The eight line buffers form a central column of four face-to-face pairs. In each
 pair one macro is upright and its partner flipped, so both rows of pins face a
 common horizontal channel of about 270 um. Three channels hold the three rows
-of 21 SAD units with their line-buffer ports and BIST collars. The fourth holds
+of 13 SAD units with their line-buffer ports and BIST collars. The fourth holds
 the final minimum, the smoothing and the back lane's register window. The
 channels are never covered by macros, and each back window bit fans out to the
-21 units of its row there.
+13 units of its row there.
 
 The macros block Metal1 to Metal4 and Metal5 runs east-west, so no net crosses
 the column north-south. Each row finds its own minimum so that only three
@@ -586,9 +646,12 @@ The west flank, about 490 um wide, holds the input capture right at the input
 pads, the input FIFO, the code parser and the two histogram RAMs with their
 logic. The east flank holds the two tile-state RAMs, the LMS lanes, the output
 FIFO and the output launch right at the output pads. Neither flank macro fits
-upright, so all four are placed R90 with their pins facing the column. The SPI
-target and the registers sit at the north pads, and the core clock and reset
-enter at the south.
+upright, so all four are turned a quarter with their pins facing the column.
+In the database's terms the west macros are placed R90 and the east macros
+R270. The four flank macros sit flush with the core edge, because a narrow
+strip of rows between them and the edge would be reached by no TopMetal1
+stripe. The SPI target and the registers sit at the north pads, and the core
+clock and reset enter at the south.
 
 Power grid
 ==========
@@ -596,12 +659,13 @@ Power grid
 A core ring on TopMetal1 and TopMetal2 joins the ten core supply pads.
 TopMetal2 stripes run east-west and TopMetal1 stripes north-south over the whole
 core. Metal5 stripes cross the line buffers, whose supply pins run north-south
-on Metal4, and the cell rows, which have Metal1 followpins. The R90 flank macros
-have Metal4 supply pins running east-west, parallel to Metal5, so they get a
-grid of their own whose Metal5 straps lie along their pin bands. Signals route
-on Metal2 to Metal5, and Metal1 is left to the cells. Straps added in the
+on Metal4, and the cell rows, which have Metal1 followpins. The turned flank
+macros have Metal4 supply pins running east-west, parallel to Metal5, so they
+get a grid of their own whose Metal5 straps follow their pin bands. Signals
+route on Metal2 to Metal5, and Metal1 is left to the cells. Straps added in the
 channels against IR hot spots take tracks from the window nets, so any such
-strap is checked against the channel's routing overflow.
+strap is checked against the channel's routing overflow. The built grid can
+still differ from this description in the Metal5 stripes over the cell rows.
 
 Sizes and margins
 =================
@@ -619,8 +683,8 @@ SAD sums
 
 Vote sums
    A tile column takes at most one vote per line, so at most 128 per tile row.
-   With R = 12, sum_dx stays within ±1,536 (12 bits signed) and sum_dy within
-   ±128 (9 bits signed). A 5-bit dx holds ±12.
+   With R up to 12, sum_dx stays within ±1,536 (12 bits signed) and sum_dy
+   within ±128 (9 bits signed). A 5-bit dx holds ±12.
 
 Histogram halves
    A tile holds at most 128 x 128 = 16,384 pixels, which a 16-bit half holds.
@@ -641,10 +705,10 @@ Pixel input
 
 Pixel output
    Clock and data leave through identical DDR registers and pads, so the
-   pad's 4.2 ns at 10 pF cancels and hold would have no margin. A fixed delay
-   of about 2 ns at the slow corner (about 1 ns at the fast) sits on the data
-   and valid outputs only. The 10 ns half period less the SoC's 4.0 ns leaves
-   6 ns, which absorbs it.
+   pad's 4.2 ns at 10 pF cancels and hold would have no margin. The four
+   delay cells on the data and valid outputs give the margin (section Pixel
+   crossings). The 10 ns half period less the SoC's 4.0 ns leaves 6 ns, which
+   absorbs them.
 
 SPI
    Every SPI signal is timed against the rising edge of ``spi_sclk``, one
@@ -653,6 +717,12 @@ SPI
    falling-edge launch would leave 2 ns, less than the pad alone. A read
    request crosses to the core at edge 15 and its data is loaded at edge 23,
    so the fetch has 320 ns against about 50 ns needed.
+
+Port budgets
+   The specification's limits give every port budget against the pin. The
+   constraints therefore count each input and output delay from the clock at
+   its pad, and the clock tree's insertion delay takes its share of the
+   budget. No mean clock arrival at the port registers is used.
 
 Flush
    A 4,096-pixel line flushed at one pair per core cycle takes 35.6 us, while
