@@ -4,6 +4,7 @@ module async_fifo #(
   parameter ADDRESS_BITS = 3,
   parameter DOUBLE_RATE = 0
 ) (
+  input                     scan_en,
   input                     write_clock,
   input                     write_reset_n,
   input                     write_enable,
@@ -49,6 +50,7 @@ reg              output_valid;
 reg  [WIDTH-1:0] output_data;
 
 genvar bit_index;
+genvar entry;
 generate
   if (DOUBLE_RATE != 0) begin : g_double
     reg  [WIDTH+TAG_BITS-1:0] lane_rise [0:DEPTH-1];
@@ -81,8 +83,11 @@ generate
     reg  [TAG_BITS-1:0]       expected_tag;
     wire [COUNT_BITS-1:0]     rise_gray_sync;
     wire [COUNT_BITS-1:0]     fall_gray_sync;
-    wire [WIDTH+TAG_BITS-1:0] rise_head;
-    wire [WIDTH+TAG_BITS-1:0] fall_head;
+    reg  [WIDTH+TAG_BITS-1:0] rise_head;
+    reg  [WIDTH+TAG_BITS-1:0] fall_head;
+    reg  [DEPTH-1:0]          rise_select;
+    reg  [DEPTH-1:0]          fall_select;
+    integer                   slot;
     wire                      take_rise;
     wire                      take_fall;
     wire                      toggle_sync;
@@ -195,9 +200,19 @@ generate
       );
     end
 
+    // Pick the lane heads by one-hot copies of the read addresses
+    // A binary address fans out to every stored bit of its lane through a
+    // long buffer chain, while each select bit here drives one entry.
+    always @(*) begin
+      rise_head = {(WIDTH + TAG_BITS){1'b0}};
+      fall_head = {(WIDTH + TAG_BITS){1'b0}};
+      for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+        rise_head = rise_head | ({(WIDTH + TAG_BITS){rise_select[slot]}} & lane_rise[slot]);
+        fall_head = fall_head | ({(WIDTH + TAG_BITS){fall_select[slot]}} & lane_fall[slot]);
+      end
+    end
+
     // take the lane head that holds the next place
-    assign rise_head = lane_rise[read_rise[ADDRESS_BITS-1:0]];
-    assign fall_head = lane_fall[read_fall[ADDRESS_BITS-1:0]];
     assign take_rise = (to_binary(rise_gray_sync) != read_rise) & (rise_head[WIDTH+TAG_BITS-1:WIDTH] == expected_tag);
     assign take_fall = (to_binary(fall_gray_sync) != read_fall) & (fall_head[WIDTH+TAG_BITS-1:WIDTH] == expected_tag);
     assign load = (take_rise | take_fall) & (~output_valid | read_pop);
@@ -213,15 +228,19 @@ generate
         read_fall <= {COUNT_BITS{1'b0}};
         read_rise_gray <= {COUNT_BITS{1'b0}};
         read_fall_gray <= {COUNT_BITS{1'b0}};
+        rise_select <= {{(DEPTH - 1){1'b0}}, 1'b1};
+        fall_select <= {{(DEPTH - 1){1'b0}}, 1'b1};
         expected_tag <= {TAG_BITS{1'b0}};
       end else if (load) begin
         expected_tag <= expected_tag + 1'b1;
         if (take_rise) begin
           read_rise <= read_rise + 1'b1;
           read_rise_gray <= read_rise_gray_next;
+          rise_select <= {rise_select[DEPTH-2:0], rise_select[DEPTH-1]};
         end else begin
           read_fall <= read_fall + 1'b1;
           read_fall_gray <= read_fall_gray_next;
+          fall_select <= {fall_select[DEPTH-2:0], fall_select[DEPTH-1]};
         end
       end
     end
@@ -246,7 +265,7 @@ generate
 
     assign overflow = overflow_pulse;
   end else begin : g_single
-    reg  [WIDTH-1:0]      lane [0:DEPTH-1];
+    wire [WIDTH-1:0]      lane [0:DEPTH-1];
     reg  [COUNT_BITS-1:0] write_count;
     reg  [COUNT_BITS-1:0] write_gray;
     wire [COUNT_BITS-1:0] write_gray_next;
@@ -278,13 +297,26 @@ generate
     assign write_full = full;
     assign write_level = used;
 
-    // store a word
+    // Store a word behind a clock gate for each entry
+    // The gates replace an enable multiplexer on every stored bit.
     assign write_gray_next = to_gray(write_count + 1'b1);
 
-    always @(posedge write_clock) begin
-      if (accept) begin
-        lane[write_count[ADDRESS_BITS-1:0]] <= write_data;
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+      wire            entry_clock;
+      reg [WIDTH-1:0] stored;
+
+      clock_gate u_gate (
+        .clock       (write_clock),
+        .enable      (accept & (write_count[ADDRESS_BITS-1:0] == entry)),
+        .test_enable (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        stored <= write_data;
       end
+
+      assign lane[entry] = stored;
     end
 
     always @(posedge write_clock or negedge write_reset_n) begin

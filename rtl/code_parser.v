@@ -28,12 +28,15 @@ module code_parser #(
   output [2:0]  stream_mirror_byte,
   output        stream_word_end,
   output        stream_mirror_word_end,
-  input         stream_ready_front,
-  input         stream_ready_back,
+  input  [3:0]  stream_ready_front,
+  input  [3:0]  stream_ready_back,
 
   output        st_valid,
   output        st_start,
   output        st_col,
+  output [5:0]  st_col_copy,
+  output [1:0]  st_valid_copy,
+  output [1:0]  st_start_copy,
   output [11:0] st_x,
   output [12:0] st_width,
   output        st_parity,
@@ -96,15 +99,28 @@ module code_parser #(
   reg         word_end_q;
   reg         mirror_word_end_q;
 
+  // Register the memories' init flag
+  // It comes from the far tile and histogram units, and it only rises once
+  // after the datapath reset, so a cycle of delay drops no word that counts.
+  reg init_ready_q;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      init_ready_q <= 1'b0;
+    end else begin
+      init_ready_q <= init_done;
+    end
+  end
+
   // Hold the input while padding or while the line's buffer is still read
   wire write_blocked = line_active_q & (lines_ahead_q == 3'd3);
-  wire hold_input = init_done & (padding_q | write_blocked);
+  wire hold_input = init_ready_q & (padding_q | write_blocked);
 
   assign in_fifo_pop = ~in_fifo_empty & ~hold_input;
 
   // Classify the word
   wire [15:0] word = in_fifo_data[15:0];
-  wire        take = in_fifo_pop & in_fifo_data[16] & init_done;
+  wire        take = in_fifo_pop & in_fifo_data[16] & init_ready_q;
   wire        all_ones = word == 16'hffff;
   wire        all_zero = word == 16'h0000;
   wire        flag_f = word[6];
@@ -125,7 +141,7 @@ module code_parser #(
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       code_state_q <= 2'd0;
-    end else if (!init_done) begin
+    end else if (!init_ready_q) begin
       code_state_q <= 2'd0;
     end else if (take) begin
       case (code_state_q)
@@ -160,8 +176,10 @@ module code_parser #(
   // Processing events
   wire        process_start;
   wire        step_go;
-  wire        process_done = step_go & (x_q == {1'b0, width_last_q});
-  wire        flush_done = process_done & flushing_q & (lines_ahead_q == 3'd1);
+  wire        line_end_step = x_q == {1'b0, width_last_q};
+  wire        flush_last = flushing_q & (lines_ahead_q == 3'd1);
+  wire        process_done = step_go & line_end_step;
+  wire        flush_done = process_done & flush_last;
 
   // Track lines and frames
   always @(posedge clock or negedge reset_n) begin
@@ -298,26 +316,52 @@ module code_parser #(
   end
 
   // Look at the state after a finishing line, so the next line can start at once
-  // A line counts as complete once its last pixel is written, ahead of its EAV
-  wire [2:0]  ahead_after = lines_ahead_q - {2'd0, process_done};
-  wire        flushing_after = flushing_q & ~flush_done;
-  wire [12:0] line_following = process_line_q + 13'd1;
-  wire [12:0] line_after = flush_done ? 13'd0 : process_done ? line_following : process_line_q;
-  wire [1:0]  buffer_after = process_buffer_q + {1'b0, process_done};
+  // A line counts as complete once its last pixel is written, ahead of its EAV.
+  // Both outcomes of this cycle's step are prepared from registers, so that
+  // the late step decision only selects between them.
   wire        line_full = line_active_q & ~first_line_q & (count_q == width_q);
-  wire        lines_ready = (ahead_after >= 3'd2) | ((ahead_after == 3'd1) & line_full) | (flushing_after & (ahead_after != 3'd0));
-  wire        first_line = line_after == 13'd0;
-  wire        last_line = flushing_after & (ahead_after == 3'd1);
-  wire        row_first = line_after[6:0] == 7'd0;
+  wire [2:0]  ahead_done = lines_ahead_q - 3'd1;
+  wire        flushing_done = flushing_q & ~flush_last;
+  wire [12:0] line_done = flush_last ? 13'd0 : process_line_q + 13'd1;
+  wire [1:0]  buffer_done = process_buffer_q + 2'd1;
+  wire        ready_done = (ahead_done >= 3'd2) | ((ahead_done == 3'd1) & line_full) | (flushing_done & (ahead_done != 3'd0));
+  wire        ready_held = (lines_ahead_q >= 3'd2) | ((lines_ahead_q == 3'd1) & line_full) | (flushing_q & (lines_ahead_q != 3'd0));
+  wire        first_done = line_done == 13'd0;
+  wire        first_held = process_line_q == 13'd0;
+  wire        last_done = flushing_done & (ahead_done == 3'd1);
+  wire        row_first_done = line_done[6:0] == 7'd0;
+  wire        row_first_held = process_line_q[6:0] == 7'd0;
+  wire [1:0]  previous_done = first_done ? buffer_done : process_buffer_q;
+  wire [1:0]  previous_held = first_held ? process_buffer_q : process_buffer_q - 2'd1;
+  wire [1:0]  next_done = last_done ? buffer_done : buffer_done + 2'd1;
+  wire [1:0]  next_held = flush_last ? process_buffer_q : buffer_done;
 
-  assign process_start = (~process_active_q | process_done) & lines_ready;
+  // select the outcome of this step
+  wire        first_line = process_done ? first_done : first_held;
+  wire        last_line = process_done ? last_done : flush_last;
+  wire        row_first = process_done ? row_first_done : row_first_held;
+  wire [1:0]  previous_buffer = process_done ? previous_done : previous_held;
+  wire [1:0]  next_buffer = process_done ? next_done : next_held;
+
+  assign process_start = process_done ? ready_done : (~process_active_q & ready_held);
 
   // Release columns as the line two below arrives, x counts from -R over the lead steps
   wire        all_released = flushing_q | (lines_ahead_q >= 3'd3);
   wire [12:0] released = all_released ? width_q : (lines_ahead_q == 3'd2) ? count_q : 13'd0;
   wire        column_last = column_q == width_last_q;
 
-  assign step_go = process_active_q & ~stream_line_start_q & stream_ready_front & stream_ready_back & ~out_almost_full & (x_q[12] | ({1'b0, x_q[11:0]} < released));
+  // Pace only the flush by the output FIFO
+  // Inside a frame the release follows the input and the output drains at
+  // the same rate. Pacing normal lines would let the line lead fall behind
+  // the input by a few cycles a line.
+  wire        step_allowed = process_active_q & ~stream_line_start_q & ~(out_almost_full & flushing_q) & (x_q[12] | ({1'b0, x_q[11:0]} < released));
+
+  // select the line buffers' ready flags by the word ends of the step under way
+  wire [1:0]  word_ends = {stream_step_q & mirror_word_end_q, stream_step_q & word_end_q};
+  wire        ready_front = stream_ready_front[word_ends];
+  wire        ready_back = stream_ready_back[word_ends];
+
+  assign step_go = step_allowed & ready_front & ready_back;
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -363,8 +407,8 @@ module code_parser #(
       // Advance to the following line
       if (process_done) begin
         process_active_q <= 1'b0;
-        process_line_q <= line_after;
-        process_buffer_q <= buffer_after;
+        process_line_q <= line_done;
+        process_buffer_q <= buffer_done;
       end
 
       // Start a line with its buffer roles
@@ -373,8 +417,8 @@ module code_parser #(
         x_q <= -RADIUS[12:0];
         column_q <= 12'd0;
         mirror_q <= width_last_q;
-        previous_buffer_q <= first_line ? buffer_after : buffer_after - 2'd1;
-        next_buffer_q <= last_line ? buffer_after : buffer_after + 2'd1;
+        previous_buffer_q <= previous_buffer;
+        next_buffer_q <= next_buffer;
         last_word_q <= width_last_q[11:3];
         first_q <= first_line;
         last_q <= last_line;
@@ -416,7 +460,7 @@ module code_parser #(
     end else begin
       stage_valid_q[0] <= step_go;
       stage_start_q[0] <= x_q == -RADIUS[12:0];
-      stage_col_q[0] <= ~x_q[12];
+      stage_col_q[0] <= ~x_q[12] & step_go;
       stage_x_q[0] <= x_q[11:0];
       stage_line_end_q[0] <= process_done;
       stage_parity_q[0] <= parity_q;
@@ -436,6 +480,48 @@ module code_parser #(
       end
     end
   end
+
+  // Copy the step flags for each lane unit
+  // Each unit gets registers of its own that the placer can put beside it,
+  // and the keep attribute stops synthesis from merging the copies. The
+  // st_col order is histogram front and back, tile front and back, lane
+  // front and back, and st_valid and st_start go to the tiles, front first.
+  genvar copy;
+  generate
+    for (copy = 0; copy < 2; copy = copy + 1) begin : g_start_copy
+      reg valid_q;
+      reg start_q;
+
+      (* keep *)
+      always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          valid_q <= 1'b0;
+          start_q <= 1'b0;
+        end else begin
+          valid_q <= stage_valid_q[1];
+          start_q <= stage_start_q[1];
+        end
+      end
+
+      assign st_valid_copy[copy] = valid_q;
+      assign st_start_copy[copy] = start_q;
+    end
+
+    for (copy = 0; copy < 6; copy = copy + 1) begin : g_col_copy
+      reg copy_q;
+
+      (* keep *)
+      always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          copy_q <= 1'b0;
+        end else begin
+          copy_q <= stage_col_q[1];
+        end
+      end
+
+      assign st_col_copy[copy] = copy_q;
+    end
+  endgenerate
 
   // Outputs
   assign write_valid = write_valid_q;

@@ -99,14 +99,16 @@ wire [2:0]  stream_byte;
 wire [2:0]  stream_mirror_byte;
 wire        stream_word_end;
 wire        stream_mirror_word_end;
-wire        stream_ready_front;
-wire        stream_ready_back;
+wire [3:0]  stream_ready_front;
+wire [3:0]  stream_ready_back;
 
 // stream steps
 wire        st_valid;
 wire        st_start;
 wire        st_col;
-wire        column_step;
+wire [5:0]  st_col_copy;
+wire [1:0]  st_valid_copy;
+wire [1:0]  st_start_copy;
 wire [11:0] st_x;
 wire [12:0] st_width;
 wire        st_parity;
@@ -218,7 +220,6 @@ wire [7:0]  tile_pw_oth;
 
 // output crossing
 wire        out_almost_full;
-wire        flush_paced;
 wire        queue_overflow;
 wire        fifo_overflow;
 wire        output_overflow;
@@ -291,6 +292,7 @@ async_fifo #(
   .ADDRESS_BITS (4),
   .DOUBLE_RATE  (1)
 ) u_input_fifo (
+  .scan_en          (scan_en),
   .write_clock      (pix_in_clock),
   .write_reset_n    (pix_in_reset_n),
   .write_enable     (rx_write_enable),
@@ -308,11 +310,6 @@ async_fifo #(
   .overflow         (input_overflow)
 );
 
-// Inside a frame the release follows the input, and the output drains at the
-// same rate, so only the flush is paced by the output FIFO. Pacing normal
-// lines would let the line lead fall behind the input by a few cycles a line.
-assign flush_paced = out_almost_full & flushing;
-
 // The input FIFO keeps valid words only.
 assign in_fifo_data = {1'b1, in_fifo_word};
 
@@ -323,7 +320,7 @@ code_parser #(
   .clock                  (clk),
   .reset_n                (datapath_reset_n),
   .init_done              (init_done),
-  .out_almost_full        (flush_paced),
+  .out_almost_full        (out_almost_full),
   .in_fifo_empty          (in_fifo_empty),
   .in_fifo_data           (in_fifo_data),
   .in_fifo_pop            (in_fifo_pop),
@@ -348,6 +345,9 @@ code_parser #(
   .st_valid               (st_valid),
   .st_start               (st_start),
   .st_col                 (st_col),
+  .st_col_copy            (st_col_copy),
+  .st_valid_copy          (st_valid_copy),
+  .st_start_copy          (st_start_copy),
   .st_x                   (st_x),
   .st_width               (st_width),
   .st_parity              (st_parity),
@@ -365,9 +365,6 @@ code_parser #(
   .line_error             (line_error),
   .early_frame            (early_frame)
 );
-
-// The parser holds st_col through stalls, so qualify it with the step.
-assign column_step = st_valid & st_col;
 
 // buffer four lines of each face
 line_store #(
@@ -510,7 +507,7 @@ histogram #(
   .clock             (clk),
   .reset_n           (datapath_reset_n),
   .scan_en           (scan_en),
-  .st_col            (column_step),
+  .st_col            (st_col_copy[0]),
   .st_x              (st_x),
   .st_width          (st_width),
   .st_parity         (st_parity),
@@ -538,7 +535,7 @@ histogram #(
   .clock             (clk),
   .reset_n           (datapath_reset_n),
   .scan_en           (scan_en),
-  .st_col            (column_step),
+  .st_col            (st_col_copy[1]),
   .st_x              (st_x),
   .st_width          (st_width),
   .st_parity         (st_parity),
@@ -566,9 +563,9 @@ tile_state #(
 ) u_tile_front (
   .clock              (clk),
   .reset_n            (datapath_reset_n),
-  .st_valid           (st_valid),
-  .st_start           (st_start),
-  .st_col             (column_step),
+  .st_valid           (st_valid_copy[0]),
+  .st_start           (st_start_copy[0]),
+  .st_col             (st_col_copy[2]),
   .st_x               (st_x),
   .st_width           (st_width),
   .st_parity          (st_parity),
@@ -634,9 +631,9 @@ tile_state #(
 ) u_tile_back (
   .clock              (clk),
   .reset_n            (datapath_reset_n),
-  .st_valid           (st_valid),
-  .st_start           (st_start),
-  .st_col             (column_step),
+  .st_valid           (st_valid_copy[1]),
+  .st_start           (st_start_copy[1]),
+  .st_col             (st_col_copy[3]),
   .st_x               (st_x),
   .st_width           (st_width),
   .st_parity          (st_parity),
@@ -702,7 +699,7 @@ assign init_done = front_histogram_ready & back_histogram_ready & front_tile_rea
 lms_lane u_lane_front (
   .clock            (clk),
   .reset_n          (datapath_reset_n),
-  .st_col           (column_step),
+  .st_col           (st_col_copy[4]),
   .st_x             (st_x),
   .st_line_end      (st_line_end),
   .st_last_line     (st_last_line),
@@ -732,7 +729,7 @@ lms_lane u_lane_front (
 lms_lane u_lane_back (
   .clock            (clk),
   .reset_n          (datapath_reset_n),
-  .st_col           (column_step),
+  .st_col           (st_col_copy[5]),
   .st_x             (st_x),
   .st_line_end      (st_line_end),
   .st_last_line     (st_last_line),
@@ -793,6 +790,7 @@ async_fifo #(
   .ADDRESS_BITS (5),
   .DOUBLE_RATE  (0)
 ) u_output_fifo (
+  .scan_en          (scan_en),
   .write_clock      (clk),
   .write_reset_n    (datapath_reset_n),
   .write_enable     (out_fifo_write_enable),

@@ -22,7 +22,7 @@ module line_store #(
   input  [2:0]  stream_mirror_byte,
   input         stream_word_end,
   input         stream_mirror_word_end,
-  output        stream_ready,
+  output [3:0]  stream_ready,
 
   output [7:0]  st_mirror_m1,
   output [7:0]  st_mirror_0,
@@ -87,7 +87,8 @@ module line_store #(
   wire [3:0]  normal_grant;
   wire [3:0]  normal_push_buffer;
   wire [3:0]  own_next_load;
-  wire [3:0]  mirror_ready;
+  wire [3:0]  mirror_ready_hold;
+  wire [3:0]  mirror_ready_pop;
   wire [63:0] captured [0:3];
   wire [7:0]  mirror_byte [0:3];
   reg  [3:0]  write_pending_q;
@@ -118,7 +119,8 @@ module line_store #(
   wire [8:0]  normal_address = stream_line_start ? 9'd0 : normal_address_q;
   wire        normal_granted = |normal_grant;
   wire        normal_push = |normal_push_buffer;
-  wire        normal_ready = normal_pop ? (normal_next_valid_q | normal_push) : (normal_current_valid_q | normal_push);
+  wire        normal_ready_hold = normal_current_valid_q | normal_push;
+  wire        normal_ready_pop = normal_next_valid_q | normal_push;
   wire [63:0] own_data = captured[own_buffer_q];
   wire        normal_push_current = normal_push & (~normal_current_valid_q | (normal_pop & ~normal_next_valid_q));
   wire        normal_push_next = normal_push & ~normal_push_current;
@@ -311,7 +313,8 @@ module line_store #(
         current_q <= (~push_current & own) ? own_next_q : capture_q;
       end
 
-      assign mirror_ready[b] = ~active_q | (pop ? (next_valid_q | push) : (current_valid_q | push));
+      assign mirror_ready_hold[b] = ~active_q | current_valid_q | push;
+      assign mirror_ready_pop[b] = ~active_q | next_valid_q | push;
       assign mirror_byte[b] = current_q[8*stream_mirror_byte +: 8];
     end
   endgenerate
@@ -389,7 +392,15 @@ module line_store #(
     .bist_fail    (bist_fail[3])
   );
 
-  assign stream_ready = ~stream_line_start & normal_ready & (&mirror_ready);
+  // Offer the ready flag for each pair of word ends
+  // Bit 1 assumes that the step under way ends the normal word and bit 2
+  // that it ends the mirrored words. The parser selects the bit with its own
+  // step registers, so the flag needs no round trip between the units. The
+  // line start is left out, since the parser issues no step in that cycle.
+  assign stream_ready[0] = normal_ready_hold & (&mirror_ready_hold);
+  assign stream_ready[1] = normal_ready_pop & (&mirror_ready_hold);
+  assign stream_ready[2] = normal_ready_hold & (&mirror_ready_pop);
+  assign stream_ready[3] = normal_ready_pop & (&mirror_ready_pop);
 
   // Unpack the bytes of this step
   reg  [7:0] unpacked_q [0:3];

@@ -28,6 +28,28 @@ module lms_lane (
   output        out_frame_end
 );
 
+  // Register the settings beside the lane
+  // They change only by a register write, so a cycle of delay is harmless,
+  // and the wire from the register file stays out of the lane's paths.
+  reg        correct_setting;
+  reg        adapt_setting;
+  reg  [7:0] threshold_setting;
+  reg  [3:0] step_setting;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      correct_setting <= 1'b0;
+      adapt_setting <= 1'b0;
+      threshold_setting <= 8'd0;
+      step_setting <= 4'd0;
+    end else begin
+      correct_setting <= correct_en;
+      adapt_setting <= adapt_en;
+      threshold_setting <= blank_threshold;
+      step_setting <= lms_step;
+    end
+  end
+
   // Stage 1, own pixel and flags
   reg        s1_valid;
   reg  [7:0] s1_pixel;
@@ -140,7 +162,7 @@ module lms_lane (
   wire [7:0] dark = dark_difference[8] ? 8'd0 : dark_difference[7:0];
   wire signed [8:0] white_error = $signed({1'b0, s2_pw_own}) - $signed({1'b0, s2_pixel});
   wire [8:0] white_distance = white_error[8] ? (9'd0 - white_error) : white_error;
-  wire blank = white_distance <= {1'b0, blank_threshold};
+  wire blank = white_distance <= {1'b0, threshold_setting};
   wire [15:0] dark_square = dark * dark;
 
   // Pick the loop coefficient one stage early. A column of the previous run
@@ -174,7 +196,7 @@ module lms_lane (
       s3_dark <= dark;
       s3_dark_square <= dark_square;
       s3_white_error <= white_error;
-      s3_adapt <= blank & adapt_en;
+      s3_adapt <= blank & adapt_setting;
       s3_select <= select;
     end
   end
@@ -220,7 +242,7 @@ module lms_lane (
 
   // Correct with rounding and clamp
   wire [19:0] rounded = s4_prediction + 20'd2048;
-  wire [8:0] corrected_sum = {1'b0, s4_pixel} + (correct_en ? {1'b0, rounded[19:12]} : 9'd0);
+  wire [8:0] corrected_sum = {1'b0, s4_pixel} + (correct_setting ? {1'b0, rounded[19:12]} : 9'd0);
   reg  [7:0] corrected;
 
   always @(*) begin
@@ -268,7 +290,7 @@ module lms_lane (
   end
 
   // Scale step and update coefficient
-  wire signed [29:0] step = s5_gradient >>> ({1'b0, lms_step} + 5'd8);
+  wire signed [29:0] step = s5_gradient >>> ({1'b0, step_setting} + 5'd8);
   wire [11:0] k_base = s5_first ? s5_k : k_latest;
   wire signed [30:0] k_sum = $signed({19'd0, k_base}) + step;
   reg  [11:0] k_next;
