@@ -158,6 +158,14 @@ module langresse_tb;
   logic [23:0] config_words [CONFIG_MAX];
   int config_length = 0;
 
+  // Tile-state words expected after the case
+  localparam int TILES_MAX = 256;
+  logic [63:0] tile_words [TILES_MAX];
+  int tile_length = 0;
+
+  // Pins driven by the test itself instead of the front end
+  bit manual_input = 1'b0;
+
   // Reset and check windows
   bit checking_outputs = 1'b0;
   bit datapath_hold = 1'b0;
@@ -446,9 +454,23 @@ module langresse_tb;
     end
     $fclose(file);
 
+    // Read the expected tile-state words, which only some cases have
+    tile_length = 0;
+    path = {case_folder, "/", name, ".tiles"};
+    file = $fopen(path, "r");
+    if (file != 0) begin
+      logic [63:0] word;
+      while ($fscanf(file, "%h", word) == 1 && word != 64'hFFFFF && tile_length < TILES_MAX) begin
+        tile_words[tile_length] = word;
+        tile_length++;
+      end
+      if (word != 64'hFFFFF) fail({path, " does not end with FFFFF"});
+      $fclose(file);
+    end
+
     classify_input();
-    $display("case %s: %0d input entries, %0d edges, %0d pixel pairs in %0d frames, %0d output words, %0d register writes",
-             name, stim_length, stim_edges, pixels_offered, input_frames, expected_length, config_length);
+    $display("case %s: %0d input entries, %0d edges, %0d pixel pairs in %0d frames, %0d output words, %0d register writes, %0d tile words",
+             name, stim_length, stim_edges, pixels_offered, input_frames, expected_length, config_length, tile_length);
   endtask
 
   // Drive one word per pixel clock edge
@@ -460,6 +482,7 @@ module langresse_tb;
 
   task automatic drive_next_word();
     logic [19:0] entry;
+    if (manual_input) return;
     if (stim_active && stop_request && last_input_word != 16'hFFFF && last_input_word != 16'h0000) begin
       stim_active = 1'b0;
       idle_left = 0;
@@ -794,6 +817,19 @@ module langresse_tb;
     end
   endtask
 
+  // Read back every listed tile-state word of both faces
+  task automatic check_tiles(input string name);
+    for (int i = 0; i < tile_length; i++) begin
+      string what;
+      what = $sformatf("case %s: TILE_SELECT %h", name, tile_words[i][63:48]);
+      spi_write(REG_TILE_SELECT, tile_words[i][63:48]);
+      expect_register(REG_TILE_OFFSET, tile_words[i][47:32], 16'h031F, {what, " offset"});
+      expect_register(REG_TILE_COEFF, tile_words[i][31:16], 16'h0FFF, {what, " coefficient"});
+      expect_register(REG_TILE_WHITE, tile_words[i][15:0], 16'hFFFF, {what, " paper white"});
+    end
+    if (tile_length > 0) $display("case %s: %0d tile-state words read back", name, tile_length);
+  endtask
+
   // Play one loaded case with the datapath ready
   task automatic play_case(input string name, input bit latency, input bit stop_clock, input bit clean);
     apply_config();
@@ -804,6 +840,7 @@ module langresse_tb;
     latency_on = 1'b0;
     soc_mode = SOC_QUIET;
     report_case(name, clean);
+    check_tiles(name);
   endtask
 
   // Play every listed case from a fresh reset
@@ -937,10 +974,19 @@ module langresse_tb;
     $display("flush: worst latency %0.1f core cycles beyond two line times at %s", latency_worst_cycles, latency_worst_place);
   endtask
 
-  task automatic test_model_cases(input string name);
+  // Play the run's own case, then the cases that must bring tile-state words
+  task automatic test_with_tiles(input string name, input string tiles_cases[$]);
     default_cases(name);
+    if (case_names.size() == 1 && case_names[0] == name) case_names = {case_names, tiles_cases};
     power_on();
-    play_listed_cases(1'b0, 1'b0, 1'b1);
+    foreach (case_names[i]) begin
+      load_case(case_names[i]);
+      foreach (tiles_cases[j])
+        if (case_names[i] == tiles_cases[j] && tile_length == 0) fail({"case ", tiles_cases[j], " has no tile-state words"});
+      if (i > 0) pulse_reset(reset_length);
+      wait_ready(100.0);
+      play_case(case_names[i], 1'b0, 1'b0, 1'b1);
+    end
   endtask
 
   // Register map through SPI
@@ -1364,6 +1410,97 @@ module langresse_tb;
       filler_on = 1'b0;
     end
     fresh_case(name, "the datapath reset sweep");
+
+    restart_pixel_clock();
+    fresh_case(name, "a pixel clock restart");
+
+    visit_test_mode();
+    spi_write(REG_SOFT_RESET, 16'h0001);
+    spi_write(REG_SOFT_RESET, 16'h0000);
+    load_case(name);
+    fresh_case(name, "a visit to test mode");
+  endtask
+
+  // Stop the pixel clock low across rst_n and send a broken code on its first edges
+  task automatic restart_pixel_clock();
+    logic [15:0] words [6] = '{16'h0000, 16'h0000, 16'hFFFF, 16'h1234, 16'h0000, 16'h0000};
+    bit valid [6] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0};
+    $display("resets: rst_n with the pixel clock stopped, broken code on the first edges after it restarts");
+    manual_input = 1'b1;
+    @(negedge pix_in_clk);
+    pixel_clock_on = 1'b0;
+    pix_in_valid = 1'b0;
+    pix_in_data = 16'h0000;
+    pulse_reset(reset_length);
+    wait_ready(100.0);
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+
+    // The input side leaves reset at the third rising edge after the restart, so the words captured on
+    // the second falling and third rising edges belong to no code.
+    pixel_clock_on = 1'b1;
+    foreach (words[i]) begin
+      @(pix_in_clk);
+      #(input_delay);
+      pix_in_valid = valid[i];
+      pix_in_data = words[i];
+    end
+    manual_input = 1'b0;
+    #(2000.0);
+    expect_register(REG_CODE_ERRORS, 16'h0000, 16'hFFFF, "CODE_ERRORS after words sent while the input side was in reset");
+    expect_register(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, "IRQ_STATUS after words sent while the input side was in reset");
+  endtask
+
+  // Check the pins while test mode is held
+  // The scan outputs on pix_out_data[7:0] are left out, because the stitched netlist drives them.
+  task automatic check_test_mode_pins(input real length);
+    int bad = 0;
+    real stop;
+    stop = $realtime + length;
+    while ($realtime < stop) begin
+      #(core_period / 4.0);
+      if (pix_out_clk !== 1'b0 || pix_out_valid !== 1'b0 || pix_out_data[15:8] !== 8'h00 || spi_miso !== 1'b0 || irq !== 1'b0) begin
+        bad++;
+        if (bad <= 3)
+          fail($sformatf("test mode: pix_out_clk %b pix_out_valid %b pix_out_data[15:8] %h spi_miso %b irq %b, expected all low",
+                         pix_out_clk, pix_out_valid, pix_out_data[15:8], spi_miso, irq));
+      end
+    end
+  endtask
+
+  // Enter test mode while a frame flushes and leave it once the output has drained on clk
+  task automatic visit_test_mode();
+    logic [15:0] data;
+    logic [15:0] frames;
+    $display("resets: test mode entered during a flush");
+    spi_read(REG_FRAME_COUNT, frames);
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    spi_write(REG_IRQ_MASK, IRQ_FRAME_DONE);
+    stim_length = 0;
+    add_idle(20);
+    add_frame(64, 4, 10, 9, -1, -1, 1'b0);
+    classify_input();
+    expected_length = 0;
+    reset_soc(SOC_STRUCTURE);
+    start_stimulus();
+    wait (stim_done);
+    wait (out_lines >= 3);
+
+    // Every flop runs on clk in test mode, so the output FIFO drains while the pins stay low
+    soc_mode = SOC_QUIET;
+    checking_outputs = 1'b0;
+    test_mode = 1'b1;
+    #(1.0);
+    check_test_mode_pins(6000.0);
+    test_mode = 1'b0;
+    #(2.0 * PIXEL_HALF_PERIOD);
+    checking_outputs = 1'b1;
+    #(5000.0);
+    if (irq !== 1'b1) fail("irq is low after the frame flushed in test mode");
+    expect_register(REG_FRAME_COUNT, frames + 16'd1, 16'hFFFF, "FRAME_COUNT after the flush in test mode");
+    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    spi_write(REG_IRQ_MASK, 16'h0000);
+    spi_read(REG_STATUS, data);
+    if (data[2:1] !== 2'b00) fail($sformatf("STATUS %h after the flush in test mode", data));
   endtask
 
   // Memory BIST started mid-frame
@@ -1404,7 +1541,14 @@ module langresse_tb;
     wait_ready(100.0);
     check_cleared_tile(16'h0000, "front tile 0 after BIST");
     check_cleared_tile(16'h0100, "back tile 0 after BIST");
-    spi_write(REG_IRQ_STATUS, 16'hFFFF);
+    expect_register(REG_BIST_STATUS, 16'h0001, 16'hFFF3, "BIST_STATUS after the datapath came back");
+
+    // Clear the result with rst_n
+    $display("bist: rst_n clears the result");
+    pulse_reset(reset_length);
+    expect_register(REG_BIST_STATUS, 16'h0000, 16'hFFFF, "BIST_STATUS after rst_n");
+    expect_register(REG_IRQ_STATUS, 16'h0000, 16'hFFFF, "IRQ_STATUS after rst_n");
+    wait_ready(100.0);
 
     $display("bist: traffic resumed");
     filler_on = 1'b0;
@@ -1534,8 +1678,8 @@ module langresse_tb;
       "latency": test_latency();
       "resets": test_resets();
       "spi": test_spi();
-      "correlation": test_model_cases("correlation");
-      "histogram": test_model_cases("histogram");
+      "correlation": test_with_tiles("correlation", '{"offsets"});
+      "histogram": test_with_tiles("histogram", '{"tile_columns", "registration"});
       "bist": test_bist();
       "flush": test_flush();
       "errors": test_errors();

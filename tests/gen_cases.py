@@ -442,6 +442,133 @@ def build_errors(rng):
     return case
 
 
+# Tile parameters read back
+
+TILE_SELECT_BACK = 0x100
+TILE_SELECT_WORD = 0x020
+
+
+class TileCase(Case):
+    # Also writes NAME.tiles, the tile-state words that TILE_SELECT reads back after the last frame
+    def __init__(self, name, tiles, words=(0, 1)):
+        super().__init__(name)
+        self.tiles = tiles
+        self.words = words
+
+    def write(self, directory, radius):
+        output = super().write(directory, radius)
+        chip = model.LangresseModel(radius)
+        for address, data in self.config:
+            chip.write_register(address, data)
+        chip.feed(self.model_words)
+        state = chip.processor
+        current = (state.offset_x, state.offset_y, state.white)
+        words = {state.row & 1: current, (state.row + 1) & 1: state.pending}
+        with open(os.path.join(directory, self.name + ".tiles"), "w") as handle:
+            for face in range(2):
+                for word in self.words:
+                    offset_x, offset_y, white = words[word]
+                    for tile in self.tiles:
+                        select = face * TILE_SELECT_BACK + word * TILE_SELECT_WORD + tile
+                        offset = (int(offset_y[tile]) & 3) << 8 | (int(offset_x[tile]) & 31)
+                        coefficient = int(state.k[face][tile])
+                        paper = int(white[1 - face][tile]) << 8 | int(white[face][tile])
+                        handle.write(f"{select:04X}{offset:04X}{coefficient:04X}{paper:04X}\n")
+            handle.write(END_MARK + "\n")
+        return output
+
+
+def registration_frame(height, width, rng):
+    # Tile 0 holds halftone at offset (-1, +1), tile 1 a noiseless ramp at offset (-5, -1)
+    columns = np.arange(width)[None, :]
+    rows = np.arange(height)[:, None]
+    ramp_start = 112
+    ink = halftone(rng.uniform(0.1, 0.6, size=(height, width)), 150)
+    front = 226.0 - ink + rng.integers(-2, 3, size=(height, width))
+    ramp = 30 + (columns + 40 * rows) % 190
+    front = np.where(columns >= ramp_start, ramp, front)
+    front = to_pixels(front)
+
+    # Mirrored back line y' at column x repeats front line y' - dy at column x + dx
+    offsets = [(-1, 1), (-5, -1)]
+    mirrored = np.empty_like(front)
+    for x in range(width):
+        dx, dy = offsets[min(x >> model.TILE_SHIFT, len(offsets) - 1)]
+        source_x = min(max(x + dx, 0), width - 1)
+        for y in range(height):
+            mirrored[y, x] = front[min(max(y - dy, 0), height - 1), source_x]
+    back = mirrored[:, ::-1].copy()
+    noisy = np.arange(width)[::-1] < ramp_start
+    back = np.where(noisy[None, :], back + rng.integers(-2, 3, size=back.shape), back)
+    return front, to_pixels(back)
+
+
+def build_registration(rng):
+    # Full tile rows with a different offset per tile, read back after the last frame
+    case = TileCase("registration", tiles=[0, 1, 2])
+    width = 160
+    for number in range(4):
+        front, back = registration_frame(model.TILE_LINES, width, rng)
+        case.frame(front, back)
+        case.blanking(width)
+    return case
+
+
+def tile_column_face(height, width, tiles, shuffle, rng):
+    # Paper of each tile column sits in its own bin, with a little ink of any value
+    paper_bin = (tiles * shuffle + tiles // 16 * 3 + 1) % model.BINS
+    paper = 16 * paper_bin + 8
+    face = paper[None, :] + rng.integers(-5, 6, size=(height, width))
+    ink = rng.random((height, width)) < 0.2
+    face = np.where(ink, rng.integers(1, 255, size=(height, width)), face)
+    return to_pixels(face)
+
+
+def build_tile_columns(rng):
+    # Two tile rows across all 32 tile columns, so that every column commits its own paper white
+    case = TileCase("tile_columns", tiles=list(range(model.TILE_COLUMNS)), words=(0,))
+    width = model.MAX_WIDTH
+    columns = np.arange(width)
+    front_tiles = columns >> model.TILE_SHIFT
+    back_tiles = (width - 1 - columns) >> model.TILE_SHIFT
+    for number in range(2):
+        front = tile_column_face(2, width, front_tiles, 7, rng)
+        back = tile_column_face(2, width, back_tiles, 5, rng)
+        case.frame(front, back)
+        case.blanking(width)
+    return case
+
+
+# One candidate per tile column, chosen to spread over the search rows and the minimum tree
+SEARCH_OFFSETS = [(-6, -1), (2, -1), (-3, 0), (5, 0), (1, 1), (-4, 1), (6, 1), (-2, 0)]
+
+
+def offset_ramp_frame(height, width, offsets):
+    # A noiseless ramp puts each tile's best candidate at zero and its neighbours one step a pixel above
+    columns = np.arange(width)[None, :]
+    rows = np.arange(height)[:, None]
+    front = (30 + (columns + 40 * rows) % 190).astype(np.int64)
+    front = np.broadcast_to(front, (height, width)).copy()
+    mirrored = np.empty_like(front)
+    for x in range(width):
+        dx, dy = offsets[x >> model.TILE_SHIFT]
+        source_x = min(max(x + dx, 0), width - 1)
+        for y in range(height):
+            mirrored[y, x] = front[min(max(y - dy, 0), height - 1), source_x]
+    return front, mirrored[:, ::-1].copy()
+
+
+def build_offsets(rng):
+    # A full tile row to vote, then two lines that start the next row and commit it to word 0
+    case = TileCase("offsets", tiles=list(range(len(SEARCH_OFFSETS))), words=(0,))
+    width = len(SEARCH_OFFSETS) * model.SEGMENT_LENGTH
+    for height in (model.TILE_LINES, 2):
+        front, back = offset_ramp_frame(height, width, SEARCH_OFFSETS)
+        case.frame(front, back)
+        case.blanking(width)
+    return case
+
+
 BUILDERS = [
     ("small", build_small),
     ("workload", build_workload),
@@ -453,6 +580,9 @@ BUILDERS = [
     ("errors", build_errors),
     ("resets", build_resets),
     ("bist", build_bist),
+    ("registration", build_registration),
+    ("tile_columns", build_tile_columns),
+    ("offsets", build_offsets),
 ]
 
 
