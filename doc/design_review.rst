@@ -147,9 +147,12 @@ passed on the design at commit 30e7c7c.
      - If the pixel clock stops after a sheet, a pair waiting for a later edge
        and the last two lines cannot leave until the next sheet.
      - low
-     - Every captured word is written without a later edge. The pixel clock
-       runs two line times plus 44 cycles after a frame's end code, and the
-       specification states what happens otherwise.
+     - The pixel clock runs two line times plus 44 cycles after a frame's end
+       code, and the specification states what happens otherwise. The built
+       capture differs from the plan in one point: to meet the 3.5 ns input
+       window, data and valid go from the pads into plain capture flops, so a
+       word enters its FIFO lane at the next edge of its own kind, which the
+       run-on time provides.
      - Bench run test=flush (pixel clock stopped right after the run-on time,
        every pair delivered)
      - passed

@@ -624,8 +624,10 @@ Floorplan
 =========
 
 The design is hardened flat as one level, ``langresse``. The core is a 3:2
-rectangle with its long edges west and east, about 1.77 mm wide and 2.65 mm
-tall, sized for 52% utilization.
+rectangle with its long edges west and east. The plan estimated 1.77 mm by
+2.65 mm at 52% utilization. The built core is pinned at 1871.52 um by
+2808.54 um, where the radius-6 design places at about 50%, and the outline is
+fixed for good at RTL freeze.
 
 The eight line buffers form a central column of four face-to-face pairs. In each
 pair one macro is upright and its partner flipped, so both rows of pins face a
@@ -641,6 +643,10 @@ winners leave it. The unpacked streams and row results that pass between
 channels (about 100 nets) are registered at both ends and routed through
 reserved vertical tracks in the flanks. The floorplan script reports the cell
 density of each channel.
+
+In the current layout the placer is free inside the core. The correlator rows
+are not yet held to their channels, and no flank tracks are reserved, so these
+two points of the plan are still open.
 
 The west flank, about 490 um wide, holds the input capture right at the input
 pads, the input FIFO, the code parser and the two histogram RAMs with their
@@ -664,8 +670,10 @@ macros have Metal4 supply pins running east-west, parallel to Metal5, so they
 get a grid of their own whose Metal5 straps follow their pin bands. Signals
 route on Metal2 to Metal5, and Metal1 is left to the cells. Straps added in the
 channels against IR hot spots take tracks from the window nets, so any such
-strap is checked against the channel's routing overflow. The built grid can
-still differ from this description in the Metal5 stripes over the cell rows.
+strap is checked against the channel's routing overflow. The built grid has no
+Metal5 stripes over the cell rows yet, because stripes parallel to the Metal1
+followpins found no crossing to connect to. The rows are fed from the
+TopMetal1 stripes through stacked vias to their followpins.
 
 Sizes and margins
 =================
@@ -737,9 +745,9 @@ Vertical blanking and pixel clock run-on
    the code that ends a frame, and ``pix_in_clk`` must keep running at least
    that long, because ``pix_out_clk`` is a copy of it. Count the line time as
    the frame's input line period, but as no less than W + 12 word times,
-   because the flushed lines leave back to back. The input side writes every
-   captured word into the FIFO without waiting for a later edge, so the input
-   needs no run-on of its own. If the clock stops earlier, the words that
+   because the flushed lines leave back to back. The input side captures each
+   word in a plain flop at the pad and writes it into its FIFO lane at the
+   next edge of the same kind, which this run-on time provides. If the clock stops earlier, the words that
    have not left wait in the output path and leave first when it runs again.
    None is lost.
 
