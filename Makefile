@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(BUILD)/objects \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place groute ci-flow check-floorplan clean
+.PHONY: synth floorplan place groute ci-flow check-floorplan picture clean
 
 synth: $(BUILD)/synth/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -50,6 +50,10 @@ $(BUILD)/4_groute.odb: $(BUILD)/3_place.odb flow/groute.tcl
 
 check-floorplan: $(BUILD)/3_place.odb
 	ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Picture of the placed layout for the README
+picture: $(BUILD)/3_place.odb
+	ODB=$< IMAGE=runs/placed.png RESOLUTION=8 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash scripts/layout_picture.tcl
 
 clean:
 	rm -rf $(BUILD)
