@@ -163,7 +163,10 @@ IRQ_STATUS bit 1 is set.
 
 Each line needs horizontal blanking for its line change in the core.
 *Langresse-STC specification*, section Pipeline and latency, gives how much for
-the core clock that you use.
+the core clock that you use. Each tile row also needs time for the commit of
+the tile row before it, which matters after a short last tile row of a frame.
+*Langresse-STC specification*, section Tile-state RAMs, gives the least time
+and the vertical blanking that covers it. IRQ_STATUS bit 6 reports a miss.
 
 Keep the pixel clock running, and send no frame start, for two line times plus
 44 core cycles after the code that ends a frame. *Langresse-STC
@@ -306,7 +309,7 @@ value. Counters saturate.
      - RW1C
      - 0x0000
      - [0] frame done, [1] code error, [2] line length error, [3] input FIFO
-       overflow, [4] early frame dropped, [5] BIST done
+       overflow, [4] early frame dropped, [5] BIST done, [6] tile commit late
    * - 0x0B
      - IRQ_MASK
      - RW
@@ -406,6 +409,13 @@ IRQ_MASK one core cycle later.
    * - 5
      - BIST done
      - The march ends, with BIST_STATUS valid
+   * - 6
+     - Tile commit late
+     - The first pixel of a tile row is processed while the commit of the
+       tile row two before it, or its histogram scan and clear, has not
+       finished. The offsets and paper whites of that tile row and of the
+       tile row two after it, and every coefficient adapted with them, are
+       then not defined.
 
 Memory BIST
 ===========
@@ -454,6 +464,10 @@ follows, or the order is free as stated.
      - The run completes, and the datapath reset is released at its end
    * - The same histogram bin on consecutive pixels
      - Every increment counts
+   * - A tile row that starts before the commit of the tile row two before
+       it, or its histogram scan and clear, has finished
+     - The unfinished commit stops where it is, and the commit of the tile
+       row that has just ended starts. IRQ_STATUS bit 6 is set.
    * - A frame start during the flush of the previous frame
      - The flush completes. The early frame's words are dropped and IRQ_STATUS
        bit 4 is set. The next frame start after the flush and after the early

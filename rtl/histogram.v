@@ -18,6 +18,7 @@ module histogram #(
   output        white_parity,
   output [7:0]  white_value,
   output        init_done,
+  output        scan_late,
   input         bist_enable,
   input         bist_write,
   input         bist_read,
@@ -76,9 +77,11 @@ module histogram #(
   reg  [4:0] result_tile;
   reg        result_parity;
   reg  [7:0] result_value;
+  reg        scan_late_q;
 
   wire [31:0] read_data;
   wire        argmax_clock;
+  wire        clear_conflict;
 
   // Locate tile and bin
   wire [11:0] mirrored_x = st_width[11:0] - 12'd1 - st_x;
@@ -108,8 +111,9 @@ module histogram #(
     end
   end
 
-  // Choose write port user. A clear waits while a pixel read of the same
-  // word is issued, because that read would return undefined data.
+  // Choose write port user. A clear waits while a pixel read wants the same
+  // word, because the read would otherwise give way to the write and its
+  // count would restart from zero.
   wire        clear_limit_reached = (clear_index >= scan_index) | (clear_index >= {scan_tiles, 4'd0});
   wire        clear_wanted = init_active ? !clear_index[9] : (scan_active & !clear_limit_reached);
   wire        clear_blocked = request_valid & (request_address == clear_index[8:0]);
@@ -264,6 +268,17 @@ module histogram #(
     end
   end
 
+  // Flag a tile row that starts before the scan and clear end. The new scan
+  // still starts, so the counts not yet cleared add to the next row of this
+  // parity.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      scan_late_q <= 1'b0;
+    end else begin
+      scan_late_q <= row_change & scan_active;
+    end
+  end
+
   // Gate argmax on scan data
   clock_gate u_argmax_gate (
     .clock       (clock),
@@ -322,6 +337,7 @@ module histogram #(
   assign white_parity = result_parity;
   assign white_value = result_value;
   assign init_done = init_done_q;
+  assign scan_late = scan_late_q;
 
   sram_hist u_sram (
     .clock         (clock),
@@ -341,5 +357,13 @@ module histogram #(
     .bist_clear    (bist_clear),
     .bist_fail     (bist_fail)
   );
+
+  // Check that a clear never displaces a pixel read
+  assign clear_conflict = request_valid & clear_write & (write_address == request_address);
+
+  always @(posedge clock) begin
+    assert (clear_conflict !== 1'b1)
+      else $error("histogram: clear write takes the pixel read of address %0d", request_address);
+  end
 
 endmodule

@@ -185,6 +185,13 @@ wire        back_histogram_ready;
 wire        front_tile_ready;
 wire        back_tile_ready;
 
+// late tile commits
+wire        front_scan_late;
+wire        back_scan_late;
+wire        front_commit_late;
+wire        back_commit_late;
+wire        tile_commit_late;
+
 // lanes
 wire [7:0]  front_registered;
 wire [7:0]  back_registered;
@@ -520,6 +527,7 @@ histogram #(
   .white_parity      (front_white_parity),
   .white_value       (front_white_value),
   .init_done         (front_histogram_ready),
+  .scan_late         (front_scan_late),
   .bist_enable       (bist_enable),
   .bist_write        (bist_write),
   .bist_read         (bist_read),
@@ -548,6 +556,7 @@ histogram #(
   .white_parity      (back_white_parity),
   .white_value       (back_white_value),
   .init_done         (back_histogram_ready),
+  .scan_late         (back_scan_late),
   .bist_enable       (bist_enable),
   .bist_write        (bist_write),
   .bist_read         (bist_read),
@@ -615,6 +624,7 @@ tile_state #(
   .readback_pw_own    (front_readback_pw_own),
   .readback_pw_oth    (front_readback_pw_oth),
   .init_done          (front_tile_ready),
+  .commit_late        (front_commit_late),
   .bist_enable        (bist_enable),
   .bist_write         (bist_write),
   .bist_read          (bist_read),
@@ -683,6 +693,7 @@ tile_state #(
   .readback_pw_own    (back_readback_pw_own),
   .readback_pw_oth    (back_readback_pw_oth),
   .init_done          (back_tile_ready),
+  .commit_late        (back_commit_late),
   .bist_enable        (bist_enable),
   .bist_write         (bist_write),
   .bist_read          (bist_read),
@@ -694,6 +705,9 @@ tile_state #(
 
 // start parsing once every tile and histogram RAM is cleared
 assign init_done = front_histogram_ready & back_histogram_ready & front_tile_ready & back_tile_ready;
+
+// report a tile row that starts before the previous commit ends
+assign tile_commit_late = front_scan_late | back_scan_late | front_commit_late | back_commit_late;
 
 // correct each face
 lms_lane u_lane_front (
@@ -863,6 +877,7 @@ registers u_registers (
   .output_overflow   (output_overflow),
   .early_frame       (early_frame),
   .bist_done         (bist_done),
+  .tile_commit_late  (tile_commit_late),
   .bist_fail         (bist_fail),
   .bist_fail_mask    (bist_fail_mask),
   .tile_dx           (tile_dx),

@@ -29,6 +29,7 @@ module registers (
   input             output_overflow,
   input             early_frame,
   input             bist_done,
+  input             tile_commit_late,
   input             bist_fail,
   input      [11:0] bist_fail_mask,
   input      [4:0]  tile_dx,
@@ -63,14 +64,14 @@ module registers (
   reg  [4:0]  tile_index;
   reg         tile_parity;
   reg         tile_face;
-  reg  [5:0]  irq_status;
-  reg  [5:0]  irq_mask;
+  reg  [6:0]  irq_status;
+  reg  [6:0]  irq_mask;
   reg  [15:0] code_errors;
   reg  [7:0]  input_overflows;
   reg  [7:0]  output_overflows;
   reg         bist_complete;
-  wire [5:0]  irq_events;
-  wire [5:0]  irq_clear;
+  wire [6:0]  irq_events;
+  wire [6:0]  irq_clear;
   wire        clear_code_errors;
   wire        clear_fifo_errors;
   wire [15:0] code_errors_base;
@@ -103,7 +104,7 @@ module registers (
       tile_parity       <= 1'b0;
       tile_face         <= 1'b0;
       tile_select_write <= 1'b0;
-      irq_mask          <= 6'd0;
+      irq_mask          <= 7'd0;
       bist_run          <= 1'b0;
     end else begin
       if (write_control) begin
@@ -127,7 +128,7 @@ module registers (
       end
       tile_select_write <= write_tile_select;
       if (write_irq_mask) begin
-        irq_mask <= reg_write_data[5:0];
+        irq_mask <= reg_write_data[6:0];
       end
       if (write_bist_control) begin
         bist_run <= reg_write_data[0];
@@ -138,12 +139,12 @@ module registers (
   assign tile_select = {1'b0, tile_face, 2'b00, tile_parity, tile_index};
 
   // Update interrupt status
-  assign irq_events = {bist_done, early_frame, input_overflow, line_error, code_error, frame_done};
-  assign irq_clear  = write_irq_status ? reg_write_data[5:0] : 6'd0;
+  assign irq_events = {tile_commit_late, bist_done, early_frame, input_overflow, line_error, code_error, frame_done};
+  assign irq_clear  = write_irq_status ? reg_write_data[6:0] : 7'd0;
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      irq_status <= 6'd0;
+      irq_status <= 7'd0;
       irq        <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_events;
@@ -192,8 +193,8 @@ module registers (
       ADDRESS_TILE_OFFSET:     reg_read_data = {6'd0, tile_dy, 3'd0, tile_dx};
       ADDRESS_TILE_COEFF:      reg_read_data = {4'd0, tile_k};
       ADDRESS_TILE_WHITE:      reg_read_data = {tile_pw_oth, tile_pw_own};
-      ADDRESS_IRQ_STATUS:      reg_read_data = {10'd0, irq_status};
-      ADDRESS_IRQ_MASK:        reg_read_data = {10'd0, irq_mask};
+      ADDRESS_IRQ_STATUS:      reg_read_data = {9'd0, irq_status};
+      ADDRESS_IRQ_MASK:        reg_read_data = {9'd0, irq_mask};
       ADDRESS_CODE_ERRORS:     reg_read_data = code_errors;
       ADDRESS_FIFO_ERRORS:     reg_read_data = {output_overflows, input_overflows};
       ADDRESS_BIST_CONTROL:    reg_read_data = {15'd0, bist_run};

@@ -56,6 +56,7 @@ module tile_state #(
   output [7:0]  readback_pw_own,
   output [7:0]  readback_pw_oth,
   output        init_done,
+  output        commit_late,
   input         bist_enable,
   input         bist_write,
   input         bist_read,
@@ -152,6 +153,7 @@ module tile_state #(
   reg         offset_parity_q;
   reg   [4:0] offset_dx_q;
   reg   [1:0] offset_dy_q;
+  reg         commit_late_q;
 
   // Readback
   reg         readback_pending;
@@ -605,6 +607,16 @@ module tile_state #(
     end
   end
 
+  // Flag a tile row that starts before the commit ends. The new commit
+  // still starts, so the tiles not yet reached keep their old words.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      commit_late_q <= 1'b0;
+    end else begin
+      commit_late_q <= row_change & (commit_state != COMMIT_IDLE);
+    end
+  end
+
   // Offer offsets to the other face
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -680,6 +692,7 @@ module tile_state #(
   assign readback_pw_own = readback_pw_own_q;
   assign readback_pw_oth = readback_pw_oth_q;
   assign init_done = !init_active;
+  assign commit_late = commit_late_q;
 
   sram_tile u_sram (
     .clock        (clock),
