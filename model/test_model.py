@@ -232,6 +232,47 @@ def test_lost_eav():
     assert len(output) == 3 * (6 + 8) + 8
 
 
+def test_mirrored_tiles():
+    # At W = 300 back column x takes every parameter of front tile (W-1-x) >> 7
+    width = 300
+    offsets = [(2, 0), (-3, 1), (1, -1)]
+    rng = np.random.default_rng(3)
+    front = rng.integers(1, 255, size=(3, width))
+    back = rng.integers(1, 255, size=(3, width))
+    settings = model.Settings()
+    settings.adapt_enable = False
+    settings.track_enable = False
+    processor = model.Processor(settings)
+    for tile, (dx, dy) in enumerate(offsets):
+        processor.offset_x[tile] = dx
+        processor.offset_y[tile] = dy
+    processor.white[0][:3] = [216, 184, 152]
+    processor.white[1][:3] = [232, 200, 136]
+    processor.k[0][:3] = [500, 1500, 2500]
+    processor.k[1][:3] = [1000, 2000, 3000]
+    front_out, back_out = processor.process_line(width, front, back, 1)
+
+    def column(x):
+        return min(max(x, 0), width - 1)
+
+    for x in range(width):
+        tile = x >> 7
+        dx, dy = offsets[tile]
+        darkness = max(0, int(processor.white[1][tile]) - int(back[1 + dy][width - 1 - column(x - dx)]))
+        expected = min(max(int(front[1][x]) + ((int(processor.k[0][tile]) * darkness + 2048) >> 12), 1), 254)
+        assert front_out[x] == expected
+
+        tile = (width - 1 - x) >> 7
+        dx, dy = offsets[tile]
+        darkness = max(0, int(processor.white[0][tile]) - int(front[1 - dy][width - 1 - column(x - dx)]))
+        expected = min(max(int(back[1][x]) + ((int(processor.k[1][tile]) * darkness + 2048) >> 12), 1), 254)
+        assert back_out[x] == expected
+
+    # The back lane changes tile between back columns 43 and 44 and between 171 and 172
+    assert [int(n) for n in processor.counts[1].sum(axis=1)[:3]] == [128, 128, 44]
+    assert [int(n) for n in processor.counts[0].sum(axis=1)[:3]] == [128, 128, 44]
+
+
 TESTS = [
     test_protection_bits,
     test_segments,
@@ -246,6 +287,7 @@ TESTS = [
     test_lost_eav,
     test_registration,
     test_row_lag,
+    test_mirrored_tiles,
 ]
 
 

@@ -39,12 +39,16 @@ module langresse_tb;
   localparam logic [15:0] IRQ_INPUT_OVERFLOW = 16'h0008;
   localparam logic [15:0] IRQ_EARLY_FRAME = 16'h0010;
   localparam logic [15:0] IRQ_BIST_DONE = 16'h0020;
-  localparam logic [15:0] IRQ_ERRORS = 16'h001E;
+  localparam logic [15:0] IRQ_COMMIT_LATE = 16'h0040;
+  localparam logic [15:0] IRQ_ERRORS = 16'h005E;
+  localparam logic [15:0] IRQ_ALL = 16'h007F;
 
   localparam logic [15:0] STATUS_READY = 16'h0001;
   localparam logic [15:0] STATUS_FRAME_OPEN = 16'h0002;
   localparam logic [15:0] STATUS_FLUSHING = 16'h0004;
   localparam logic [15:0] STATUS_BIST_RUNNING = 16'h0008;
+
+  localparam int COMMIT_LATE_GAP = 55;
 
   localparam int SOC_QUIET = 0;
   localparam int SOC_COMPARE = 1;
@@ -174,6 +178,18 @@ module langresse_tb;
   real reset_fall_time = 0.0;
   int reset_output_errors = 0;
 
+  // Tile commit late is an error except where a test provokes it
+  bit commit_late_allowed = 1'b0;
+  int commit_late_reports = 0;
+
+  // Output clock phases
+  real out_clock_change = 0.0;
+  logic out_clock_level = 1'bx;
+  real out_clock_check_from = 0.0;
+  int out_clock_phases = 0;
+  int out_clock_short = 0;
+  real out_clock_shortest = 1.0e9;
+
   // Report an error
   task automatic fail(input string text);
     errors++;
@@ -182,7 +198,10 @@ module langresse_tb;
 
   // Print the verdict and stop
   task automatic finish_run();
+    logic [15:0] data;
     if (idle_data_errors > 0) fail($sformatf("%0d idle output words carried nonzero data", idle_data_errors));
+    if (rst_n === 1'b1 && test_mode === 1'b0) spi_read(REG_IRQ_STATUS, data);
+    $display("output clock: %0d phases checked, %0d short, shortest %0.3f ns", out_clock_phases, out_clock_short, out_clock_shortest);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
@@ -272,6 +291,43 @@ module langresse_tb;
       end
       if (checking_outputs && $isunknown({pix_out_valid, pix_out_clk, pix_out_data, spi_miso, irq}))
         fail("an output is unknown after reset");
+    end
+  endtask
+
+  // Check every phase of pix_out_clk against half a pix_in_clk period.
+  // A level is taken 1 ps after each change, so a zero-width step between
+  // delta cycles is no phase.
+  task automatic run_output_clock_monitor();
+    real now;
+    real phase;
+    logic level;
+    forever begin
+      @(pix_out_clk);
+      now = $realtime;
+      #(0.001);
+      level = pix_out_clk;
+      if (level === out_clock_level) continue;
+      phase = now - out_clock_change;
+      if (checking_outputs && !test_mode && !$isunknown({level, out_clock_level}) && out_clock_change >= out_clock_check_from) begin
+        out_clock_phases++;
+        if (phase < out_clock_shortest) out_clock_shortest = phase;
+        if (phase < PIXEL_HALF_PERIOD - 0.5) begin
+          out_clock_short++;
+          if (out_clock_short <= 5)
+            fail($sformatf("pix_out_clk %s phase of %0.3f ns, shorter than half the pix_in_clk period less 0.5 ns",
+                           out_clock_level ? "high" : "low", phase));
+        end
+      end
+      out_clock_level = level;
+      out_clock_change = now;
+    end
+  endtask
+
+  // Start the phase check anew after test mode or an unchecked window
+  task automatic run_test_mode_tracker();
+    forever begin
+      @(test_mode or checking_outputs);
+      out_clock_check_from = $realtime + 0.01;
     end
   endtask
 
@@ -716,7 +772,11 @@ module langresse_tb;
 
   task automatic spi_write(input logic [7:0] address, input logic [15:0] data);
     logic [39:0] received;
+    logic [15:0] status;
     bit aborted;
+
+    // Look at the tile commit late bit before a write can clear it
+    if (address == REG_IRQ_STATUS && data[6] && rst_n === 1'b1) spi_read(REG_IRQ_STATUS, status);
     spi_frame(32, {8'h00, 8'h02, address, data}, received, aborted, -1);
     if (received[31:0] !== 32'h0) fail($sformatf("spi_miso was not 0 during a write to %h: %h", address, received[31:0]));
   endtask
@@ -727,6 +787,10 @@ module langresse_tb;
     spi_frame(40, {8'h03, address, 8'h00, 16'h0000}, received, aborted, -1);
     data = received[15:0];
     if (!aborted && received[39:16] !== 24'h0) fail($sformatf("spi_miso was not 0 ahead of the data of a read of %h: %h", address, received[39:16]));
+    if (address == REG_IRQ_STATUS && data[6] === 1'b1 && !commit_late_allowed) begin
+      commit_late_reports++;
+      if (commit_late_reports <= 3) fail($sformatf("IRQ_STATUS reads %h: tile commit late with every tile row at the stated length", data));
+    end
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [15:0] value, input logic [15:0] mask, input string what);
@@ -806,6 +870,7 @@ module langresse_tb;
     if (expected_index < expected_length)
       fail($sformatf("case %s: %0d of %0d output words arrived", name, expected_index, expected_length));
     $display("case %s: %0d words compared, %0d differ, %0d extra", name, expected_index, mismatches, unexpected_words);
+    spi_read(REG_IRQ_STATUS, data);
     if (!clean) return;
     expect_register(REG_IRQ_STATUS, 16'h0000, IRQ_ERRORS, {"error flags after clean case ", name});
     expect_register(REG_CODE_ERRORS, 16'h0000, 16'hFFFF, {"code errors after clean case ", name});
@@ -900,6 +965,17 @@ module langresse_tb;
     add_code(8'hAB);
     add_code(8'hB6);
     if (blanking) add_idle(2 * (width + 8 + hblank) + 200);
+  endtask
+
+  task automatic add_flat_frame(input int width, input int height, input logic [15:0] word);
+    for (int y = 0; y < height; y++) begin
+      add_code(8'h80);
+      for (int x = 0; x < width; x++) add_word(word);
+      add_code(8'h9D);
+      add_idle(8);
+    end
+    add_code(8'hAB);
+    add_code(8'hB6);
   endtask
 
   // Play the synthetic stimulus and check its output structure
@@ -1065,7 +1141,7 @@ module langresse_tb;
     expect_register(REG_BLANK_THRESHOLD, 16'h00FF, 16'hFFFF, "BLANK_THRESHOLD mask");
     expect_register(REG_LMS_STEP, 16'h000F, 16'hFFFF, "LMS_STEP mask");
     expect_register(REG_TILE_SELECT, 16'h013F, 16'hFFFF, "TILE_SELECT mask");
-    expect_register(REG_IRQ_MASK, 16'h003F, 16'hFFFF, "IRQ_MASK mask");
+    expect_register(REG_IRQ_MASK, IRQ_ALL, 16'hFFFF, "IRQ_MASK mask");
     spi_write(REG_CONTROL, 16'h0000);
     spi_write(REG_BLANK_THRESHOLD, 16'h0000);
     spi_write(REG_LMS_STEP, 16'h0000);
@@ -1419,6 +1495,93 @@ module langresse_tb;
     spi_write(REG_SOFT_RESET, 16'h0000);
     load_case(name);
     fresh_case(name, "a visit to test mode");
+
+    reset_phases();
+    counts_through_reset(1'b0);
+    counts_through_reset(1'b1);
+  endtask
+
+  // Assert and release each reset at eight phases of pix_in_clk, starting just after a rising edge
+  task automatic reset_phases();
+    int short_before;
+    $display("resets: rst_n and the datapath reset at eight phases of pix_in_clk");
+    short_before = out_clock_short;
+    for (int k = 0; k < 8; k++) begin
+      @(posedge pix_in_clk);
+      #(0.2 + k * 2.5);
+      rst_n = 1'b0;
+      #(reset_length);
+      @(posedge pix_in_clk);
+      #(0.2 + k * 2.5);
+      rst_n = 1'b1;
+      #(reset_to_select);
+    end
+    $display("resets: %0d short pix_out_clk phases around rst_n", out_clock_short - short_before);
+    short_before = out_clock_short;
+    for (int k = 0; k < 8; k++) begin
+      @(posedge pix_in_clk);
+      #(k * 2.5);
+      spi_write(REG_SOFT_RESET, 16'h0001);
+      @(posedge pix_in_clk);
+      #(k * 2.5);
+      spi_write(REG_SOFT_RESET, 16'h0000);
+    end
+    $display("resets: %0d short pix_out_clk phases around the datapath reset", out_clock_short - short_before);
+    wait_ready(100.0);
+  endtask
+
+  // Send a frame that ends before STATUS.ready rises, which the chip must drop
+  task automatic frame_before_ready(input string what);
+    logic [15:0] status;
+    stim_length = 0;
+    add_idle(2);
+    add_frame(32, 3, 8, 11, -1, -1, 1'b0);
+    classify_input();
+    expected_length = 0;
+    reset_soc(SOC_QUIET);
+    start_stimulus();
+    wait (stim_done);
+    spi_read(REG_STATUS, status);
+    if (status[0] !== 1'b0) fail({"STATUS.ready rose before the frame sent after ", what, " had ended"});
+    wait_ready(100.0);
+    #(3.0 * longest_line_time() + 2000.0);
+    expect_register(REG_FRAME_COUNT, 16'h0000, 16'hFFFF, {"FRAME_COUNT after a frame sent before ready after ", what});
+    expect_register(REG_STATUS, STATUS_READY, 16'hFFFF, {"STATUS after a frame sent before ready after ", what});
+    expect_register(REG_IRQ_STATUS, 16'h0000, IRQ_ERRORS | IRQ_FRAME_DONE, {"IRQ_STATUS after a frame sent before ready after ", what});
+  endtask
+
+  // Fill the histograms with one paper white, cut the frame with a reset, then check a fresh start
+  task automatic counts_through_reset(input bit use_rst_n);
+    string what;
+    what = use_rst_n ? "rst_n" : "the datapath reset";
+    $display("resets: histogram counts through %s in mid-frame", what);
+    spi_write(REG_IRQ_STATUS, IRQ_ALL);
+    stim_length = 0;
+    add_idle(20);
+    add_flat_frame(64, 24, 16'hE6E6);
+    classify_input();
+    expected_length = 0;
+    reset_soc(SOC_STRUCTURE);
+    filler_on = 1'b0;
+    start_stimulus();
+    wait (out_lines >= 8);
+    if (use_rst_n) begin
+      rst_n = 1'b0;
+      abandon_case();
+      stop_stimulus();
+      #(reset_length);
+      rst_n = 1'b1;
+      #(reset_to_select);
+    end else begin
+      spi_write(REG_SOFT_RESET, 16'h0001);
+      stop_stimulus();
+      #(200.0);
+      abandon_case();
+      spi_write(REG_SOFT_RESET, 16'h0000);
+    end
+    frame_before_ready(what);
+    load_case("white_after_reset");
+    play_case("white_after_reset", 1'b0, 1'b0, 1'b1);
   endtask
 
   // Stop the pixel clock low across rst_n and send a broken code on its first edges
@@ -1543,6 +1706,12 @@ module langresse_tb;
     check_cleared_tile(16'h0100, "back tile 0 after BIST");
     expect_register(REG_BIST_STATUS, 16'h0001, 16'hFFF3, "BIST_STATUS after the datapath came back");
 
+    // The march leaves its patterns in the histograms, which the initialisation must clear
+    $display("bist: paper white after BIST");
+    load_case("white_after_reset");
+    play_case("white_after_reset", 1'b0, 1'b0, 1'b1);
+    load_case(name);
+
     // Clear the result with rst_n
     $display("bist: rst_n clears the result");
     pulse_reset(reset_length);
@@ -1658,6 +1827,55 @@ module langresse_tb;
     add_idle(20);
     add_frame(64, 4, 10, 8, -1, -1, 1'b1);
     play_synthetic("frame after the overflow", 64, 1, 4);
+
+    commit_late();
+  endtask
+
+  // Send one-line frames that each start a tile row before the commit of the row two before has ended.
+  // The gap is shorter than the run-on time that the interface asks for after a frame end code, which is
+  // the only way to make a tile row this short. The flush of a one-line frame still ends in time, so no
+  // frame is early.
+  task automatic commit_late();
+    logic [15:0] frames;
+    int gap = COMMIT_LATE_GAP;
+    void'($value$plusargs("late_gap=%d", gap));
+    $display("input stream: one-line frames %0d idle edges apart, tile rows shorter than the commit", gap);
+    spi_write(REG_IRQ_STATUS, IRQ_ALL);
+    spi_write(REG_CODE_ERRORS, 16'h0000);
+    spi_write(REG_FIFO_ERRORS, 16'h0000);
+    spi_write(REG_CONTROL, 16'h0006);
+    spi_read(REG_FRAME_COUNT, frames);
+    commit_late_allowed = 1'b1;
+    stim_length = 0;
+    add_idle(20);
+    for (int f = 0; f < 8; f++) begin
+      add_frame(32, 1, 0, 12 + f, -1, -1, 1'b0);
+      add_idle(gap);
+    end
+    add_idle(1200);
+    play_synthetic("one-line frames", 32, 8, 8);
+    expect_register(REG_CODE_ERRORS, 16'h0000, 16'hFFFF, "CODE_ERRORS after one-line frames");
+    expect_register(REG_FRAME_COUNT, frames + 16'd8, 16'hFFFF, "FRAME_COUNT after one-line frames");
+    expect_register(REG_IRQ_STATUS, IRQ_COMMIT_LATE | IRQ_FRAME_DONE, IRQ_ALL, "IRQ_STATUS after tile rows shorter than the commit");
+    spi_write(REG_IRQ_MASK, IRQ_COMMIT_LATE);
+    #(200.0);
+    if (irq !== 1'b1) fail("irq is low with the tile commit late bit set and unmasked");
+    spi_write(REG_IRQ_STATUS, IRQ_COMMIT_LATE);
+    #(200.0);
+    if (irq !== 1'b0) fail("irq stayed high after the tile commit late bit was cleared");
+    commit_late_allowed = 1'b0;
+    spi_write(REG_IRQ_MASK, 16'h0000);
+    expect_register(REG_IRQ_STATUS, IRQ_FRAME_DONE, IRQ_ALL, "IRQ_STATUS after clearing tile commit late");
+
+    // Restore the defined state with a datapath reset and check a model case
+    $display("input stream: model case after the datapath reset");
+    spi_write(REG_SOFT_RESET, 16'h0001);
+    spi_write(REG_SOFT_RESET, 16'h0000);
+    spi_write(REG_CONTROL, 16'h0007);
+    spi_write(REG_IRQ_STATUS, IRQ_ALL);
+    wait_ready(100.0);
+    load_case("small");
+    play_case("small", 1'b0, 1'b0, 1'b1);
   endtask
 
   initial begin : main
@@ -1668,6 +1886,8 @@ module langresse_tb;
       run_front_end();
       run_soc();
       run_monitors();
+      run_output_clock_monitor();
+      run_test_mode_tracker();
       run_reset_tracker();
       run_watchdog();
     join_none
@@ -1678,8 +1898,8 @@ module langresse_tb;
       "latency": test_latency();
       "resets": test_resets();
       "spi": test_spi();
-      "correlation": test_with_tiles("correlation", '{"offsets"});
-      "histogram": test_with_tiles("histogram", '{"tile_columns", "registration"});
+      "correlation": test_with_tiles("correlation", '{"offsets", "mirrored_tiles"});
+      "histogram": test_with_tiles("histogram", '{"tile_columns", "registration", "short_frames"});
       "bist": test_bist();
       "flush": test_flush();
       "errors": test_errors();

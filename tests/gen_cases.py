@@ -569,6 +569,98 @@ def build_offsets(rng):
     return case
 
 
+# Mirrored tile columns
+
+MIRROR_WIDTH = 300
+MIRROR_OFFSETS = [(2, 0), (-3, 1), (1, -1)]
+
+# Keep the two faces of a tile 16 apart in paper white, because a larger step lets a wrong offset win the SAD
+MIRROR_WHITE_FRONT = [216, 184, 152]
+MIRROR_WHITE_BACK = [232, 200, 136]
+MIRROR_BLEED = [0.05, 0.09, 0.13]
+
+
+def mirrored_tiles_frame(height, width, rng):
+    # Build both faces in front columns, then mirror the back with each front tile's offset
+    columns = np.arange(width)
+    tiles = columns >> model.TILE_SHIFT
+    tile_width = np.minimum(width - (tiles << model.TILE_SHIFT), model.SEGMENT_LENGTH)
+    texture_zone = (columns & (model.SEGMENT_LENGTH - 1)) < tile_width * 3 // 4
+    rows = np.arange(height)[:, None]
+    front_block = rows // 4 % 2 == 0
+    texture = rng.choice([0.0, 0.0, 30.0, 60.0, 90.0, 120.0], size=(height, width))
+    common = np.where(texture_zone[None, :], texture, 0.0)
+    front_only = np.where(~texture_zone[None, :] & front_block, 100.0, 0.0)
+    back_only = np.where(~texture_zone[None, :] & ~front_block, 100.0, 0.0)
+    bleed = np.array(MIRROR_BLEED)[tiles][None, :]
+    white_front = np.array(MIRROR_WHITE_FRONT)[tiles][None, :]
+    white_back = np.array(MIRROR_WHITE_BACK)[tiles][None, :]
+    front = white_front - common - front_only - bleed * back_only
+    back_paper = white_back - common - back_only - bleed * front_only
+
+    # Mirrored back line y at column x shows the paper at line y - dy, column x + dx
+    mirrored = np.empty_like(back_paper)
+    for x in range(width):
+        dx, dy = MIRROR_OFFSETS[tiles[x]]
+        source_x = min(max(x + dx, 0), width - 1)
+        for y in range(height):
+            mirrored[y, x] = back_paper[min(max(y - dy, 0), height - 1), source_x]
+    front = front + rng.integers(-2, 3, size=front.shape)
+    mirrored = mirrored + rng.integers(-2, 3, size=mirrored.shape)
+    return to_pixels(front), to_pixels(mirrored[:, ::-1])
+
+
+def build_mirrored_tiles(rng):
+    # A full tile row trains a different offset per tile, so the back lane's tile can be told from the front's
+    case = TileCase("mirrored_tiles", tiles=[0, 1, 2])
+    case.write_register(model.REGISTER_LMS_STEP, 0x0008)
+    for height in (model.TILE_LINES, 8, 24, 8):
+        front, back = mirrored_tiles_frame(height, MIRROR_WIDTH, rng)
+        case.frame(front, back)
+        case.blanking(MIRROR_WIDTH)
+    return case
+
+
+# Fresh start after a reset
+
+def build_white_after_reset(rng):
+    # Four short frames on dim paper, so paper white committed from any count left in the histograms shows
+    case = TileCase("white_after_reset", tiles=[0])
+    for number in range(4):
+        mask = block_mask(3, 32, 8, number)
+        level = rng.uniform(0.3, 0.7, size=(3, 32))
+        front_ink = np.where(mask, halftone(level, 120), 0.0)
+        back_ink = np.where(~mask, halftone(level[:, ::-1], 110), 0.0)
+        front, back = sheet(front_ink, back_ink, 0, 0, 200, 184, 0.10, rng)
+        case.frame(front, back)
+        case.blanking(32)
+    return case
+
+
+# Short frames at the shortest vertical blanking
+
+# Vertical blanking of 5 us, the least that the tile commit allows
+SHORT_BLANKING_EDGES = 500
+
+
+def build_short_frames(rng):
+    # Every frame is a tile row of one or two lines, so each commit has only the stated time
+    case = TileCase("short_frames", tiles=[0])
+    case.write_register(model.REGISTER_LMS_STEP, 0x0008)
+    sizes = [(32, 1), (32, 2), (48, 1), (32, 1), (40, 2), (32, 1), (64, 1), (32, 1)]
+    for number, (width, height) in enumerate(sizes):
+        mask = block_mask(height, width, 8, number)
+        level = rng.uniform(0.3, 0.7, size=(height, width))
+        front_ink = np.where(mask, halftone(level, 130), 0.0)
+        back_ink = np.where(~mask, halftone(level[:, ::-1], 120), 0.0)
+        white = 232 - 16 * (number % 2)
+        front, back = sheet(front_ink, back_ink, 0, 0, white, white - 8, 0.08, rng)
+        case.frame(front, back)
+        case.idle(SHORT_BLANKING_EDGES)
+    case.blanking(64)
+    return case
+
+
 BUILDERS = [
     ("small", build_small),
     ("workload", build_workload),
@@ -583,6 +675,9 @@ BUILDERS = [
     ("registration", build_registration),
     ("tile_columns", build_tile_columns),
     ("offsets", build_offsets),
+    ("mirrored_tiles", build_mirrored_tiles),
+    ("white_after_reset", build_white_after_reset),
+    ("short_frames", build_short_frames),
 ]
 
 
