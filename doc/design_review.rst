@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work began. The
 review worked concrete cases through the plan, recomputed its budgets and kept
 only faults that it could show. Each finding below gives the failing case, its
 severity, the change made or the reason for none, and the test or run that
-covers it. Bench runs are named by their plusargs. The status gives the result
+covers it. Findings R18 to R23 come from a second reading of the plan, made
+after the first layout pass, that worked further cases through its data flow
+and resets. Bench runs are named by their plusargs. The status gives the result
 of the covering run, or says that it has not run yet. The ten bench runs all
 passed on the design at commit 30e7c7c. Run signoff-1 is the sign-off of the
 routed design of commit 79e693c.
@@ -204,6 +206,84 @@ routed design of commit 79e693c.
      - First synthesis
      - 61,638 cells at R = 10 and 52,958 at R = 6, cells per unit listed
        (run synth-radius), so R is set to 6
+   * - R18
+     - Both lanes were to use "the tile's offset" and the other face's paper
+       white, but mirrored faces cross different tiles. At W = 4000, back
+       column 0 faces front column 3999 in front tile 31. Read with the same
+       tile index, the back lane would take tile 0's offset and paper white
+       from the wrong side of the sheet.
+     - high
+     - The back lane takes its tile as tb(x) = (W-1-x) >> 7, the front tile
+       that holds column W-1-x, for dx, dy and both paper whites, and changes
+       tile part-way through a block of 128 back columns when W is not a
+       multiple of 128.
+     - Bench run test=correlation, case mirrored_tiles (W not a multiple of
+       128, a different offset and paper white in each tile)
+     - passed. With the back lane's tile index not mirrored, the case
+       fails in 35,636 words
+   * - R19
+     - A clear write on a free write port could meet a pixel read of the same
+       word on the same edge. The rule that suppresses such a read would then
+       leave the increment without data, since no pixel update is in flight,
+       and a bin could restart from a wrong count.
+     - high
+     - A clear write whose address matches the pixel read on the same edge
+       waits a cycle, so only a pixel write, whose value is forwarded, can
+       suppress a pixel read. An assertion in the histogram checks it.
+     - The histogram assertion in every bench run
+     - passed in every run. With the clear's wait removed, the assertion
+       fires in seven of the ten runs
+   * - R20
+     - The coefficient delay was stated as three cycles in the pipeline and as
+       three pixels in the specification. About one core cycle in eight has
+       no pixel, so a cycle count would let the position of an empty cycle,
+       which follows the phase of two asynchronous clocks, change the output.
+     - high
+     - The delay is counted in processed columns. The lane picks the
+       coefficient from a history by the number of valid pixels between.
+     - Bench run test=latency (LMS_STEP = 7 at 115 MHz, so the coefficient
+       changes on every pixel and empty cycles fall inside runs)
+     - passed. With the history chosen by cycles, test=latency fails at
+       line 0, column 6
+   * - R21
+     - No pixel position was fixed at which a new paper white or offset takes
+       effect. The commit runs in spare cycles, so a short tile row could
+       start before it ends and identical scans could give different output.
+     - medium
+     - Parameters committed during tile row n+1 take effect with the first
+       pixel of tile row n+2 and stay fixed for that row. The specification
+       gives the least time between tile rows and the vertical blanking that
+       covers it. A tile row that starts earlier sets IRQ_STATUS bit 6.
+     - Bench runs test=errors (frames of one short line with too little
+       blanking) and test=histogram (case short_frames), and a check that
+       bit 6 stays 0 in every other run
+     - passed. Frames of one 32-pixel line 55 idle edges apart, which
+       break the interface's rule after a frame end, set bit 6. Frames of
+       one or two lines at 5 us blanking (case short_frames) leave it 0
+   * - R22
+     - Histogram RAMs keep their contents through resets and BIST. A frame
+       after a datapath reset in mid-frame, or after BIST, would add to old
+       counts or test patterns.
+     - high
+     - After every release of the datapath reset, including the end of BIST,
+       both histogram RAMs and both tile-state RAMs are cleared. Input is
+       dropped and STATUS.ready is 0 until that ends.
+     - Bench runs test=resets (datapath reset in mid-frame, then another
+       paper white, checked against the model from a fresh start) and
+       test=bist
+     - passed. With the RAM clear skipped, test=resets and test=bist
+       fail
+   * - R23
+     - The datapath reset, asynchronous to the pixel clock, would reset the
+       forwarded clock's DDR register too and could send a pulse of 0.5 ns on
+       ``pix_out_clk`` to a receiver that is not in reset.
+     - high
+     - The forwarded clock's DDR register has no reset. Only the data and
+       valid registers are reset.
+     - A bench monitor of every ``pix_out_clk`` phase in every run, with
+       resets at several phases in test=resets
+     - passed, shortest phase 10.0 ns. With the datapath reset on the
+       clock register, test=resets finds phases of 0.2 ns
 
 The review also checked and found sound: four line buffers per face, at most
 three accesses per eight cycles on a line buffer, the 16-bit SAD sums and

@@ -226,8 +226,11 @@ address in one cycle. The following rules apply.
   newest first.
 * A pixel read whose address matches the write on the same edge is not issued,
   and its value comes from forwarding.
-* A scan or clear read whose address matches the write port's address is
-  deferred by a cycle.
+* A scan read whose address matches the write port's address is deferred by
+  a cycle.
+* A clear write whose address matches the pixel read on the same edge is
+  deferred by a cycle, so a pixel read is only ever suppressed by a pixel
+  write, whose value is forwarded.
 * The wrapper asserts that the two ports never access one address in the same
   cycle.
 
@@ -263,11 +266,29 @@ The commit of tile row n waits 32 core cycles after tile row n+1 starts, so that
 the votes of row n's last segments arrive first. It then writes all 32 tiles of
 word n & 1. Tiles beyond the line width get dx = 0, dy = 0 and paper white 248.
 Counted from the start of tile row n+1, the commit takes about 130 core cycles
-plus 16 cycles of histogram reads for each tile column in use, and it must
-finish before tile row n+2 starts. A tile row of 128 lines with W >= 32 lasts
-far longer. A frame of a few short lines can start the next tile row earlier.
-The commit is then cut short, and the tiles that it has not reached keep their
-old words, which the definition in section Processing does not cover.
+plus 16 cycles of histogram reads for each tile column in use. The histogram
+reads use only core cycles in which its face processes no pixel, and the clear
+of the finished half follows them.
+
+Parameters committed for tile row n take effect with the first processed pixel
+of tile row n+2 and stay fixed for that whole tile row, because each run reads
+its tile word when it starts. The commit and the clear must therefore finish
+before tile row n+2 starts. From the first processed pixel of tile row n+1 to
+the first processed pixel of tile row n+2 you must leave at least 200 core
+cycles, of which 16 x C + 32 process no pixel, C being the number of tile
+columns in use. A tile row of 128 lines with W >= 32 meets this at the full
+input rate. The last tile row of a frame can be as short as one line, so the
+vertical blanking after a frame must last at least 5 us, which covers every
+width. For W >= 32 the rule of *Langresse-STC interface*, section Pixel
+input, that no frame starts within two line times plus 44 core cycles of a
+frame end already leaves the commit enough time.
+
+If tile row n+2 starts earlier, the commit and the clear are cut short and
+IRQ_STATUS bit 6 (tile commit late) is set. The tiles that the commit has not
+reached keep their old words, and uncleared counts and vote sums are added to
+those of tile row n+2. The offsets and paper whites of tile rows n+2 and n+4,
+and every coefficient adapted with them, are then not defined. A datapath reset
+restores the defined state.
 
 Processing
 ==========
@@ -360,6 +381,12 @@ Correction and coefficient
 At column x of line y each lane uses the parameters of its tile committed for
 the current tile row: dx and dy (the same for both lanes), pw_own and pw_oth
 (paper white of its own face and of the other face), and its coefficient k.
+The tile is tf(x) for the front lane and tb(x) for the back lane, so the back
+lane at column x takes dx, dy and both paper whites from the front tile that
+holds column W-1-x. When W is not a multiple of 128, the back lane therefore
+changes tile part-way through a block of 128 back columns. Near a tile edge the
+registered pixel Q can lie up to R columns inside the neighbouring tile, and
+the lane still uses the paper whites of its own tile.
 The coefficient is 12 bits unsigned with the value k / 4096. It is kept per face
 and tile column and carries across tile rows and frames.
 
@@ -380,7 +407,9 @@ If blank and CONTROL.adapt_en are both 1::
 
 A run is a maximal set of consecutive columns of one line with the same tile
 t. Column j of a run (j = 0, 1, ...) uses the tile's stored k at the run's start
-plus the updates from the run's columns 0 to j-3. Columns 0, 1 and 2 use the
+plus the updates from the run's columns 0 to j-3. The delay is counted in
+processed columns, whatever number of empty core cycles lies between them, so
+the result does not depend on the phase of the pixel clock. Columns 0, 1 and 2 use the
 stored k, and a new k takes effect from the third pixel after the one that
 produced it. At the run's end the coefficient with every update applied is
 stored for the tile. The loop from k through kD, e and e x D back to k thus
@@ -456,7 +485,8 @@ output branch of the pixel clock. The data and valid registers are reset by
 ``rst_n``, and the datapath reset reaches them only through the FIFO's empty
 flag, so it cuts the output at a word boundary. The clock's register has no
 reset, so ``pix_out_clk`` keeps running through every reset while
-``pix_in_clk`` runs. Four delay cells follow each data and valid register and
+``pix_in_clk`` runs, and a reset asserted at any phase never shortens one of its
+pulses. Four delay cells follow each data and valid register and
 give the output hold its margin. The resulting delay after each clock edge is
 given in *Langresse-STC interface*, section Port timing.
 
@@ -518,9 +548,10 @@ at least 32 SPI clock periods (1.28 us). The 50 ns from ``rst_n`` rising to
 released without a synchronizer, and the two core cycles that the ``clk`` domain
 needs to leave reset.
 
-After the datapath reset is released, whether by itself or with ``rst_n``, the
-tile-state and histogram RAMs are cleared (64 and 512 words, in parallel). This
-takes at most 600 core cycles. Until it ends, STATUS.ready is 0 and the code
+After the datapath reset is released, whether by itself, with ``rst_n`` or at
+the end of a BIST run, the tile-state and histogram RAMs are cleared (64 and
+512 words, in parallel), so no count or parameter survives a reset or a BIST
+run. This takes at most 600 core cycles. Until it ends, STATUS.ready is 0 and the code
 parser drops every input word. After it, the first SAV with V = 0 opens a
 frame. A reset in mid-frame therefore turns the rest of that sheet into a frame
 of its own, so apply resets in the vertical blanking.
