@@ -345,6 +345,7 @@ module histogram #(
     .read_enable   (read_enable),
     .read_address  (read_address_port),
     .read_data     (read_data),
+    .captured      (read_data_q),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

@@ -254,9 +254,10 @@ module line_store #(
       end
 
       // Register read data at the macro pins
+      // Keep the gate open through BIST, since the collar compares this register while the datapath reset holds return_q low.
       clock_gate u_capture_gate (
         .clock       (clock),
-        .enable      (return_q),
+        .enable      (return_q | bist_enable),
         .test_enable (scan_en),
         .gated_clock (capture_clock)
       );
@@ -329,6 +330,7 @@ module line_store #(
     .write_data   (pack_q),
     .write_mask   ({64{1'b1}}),
     .read_data    (read_data[0]),
+    .captured     (captured[0]),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_read    (bist_read),
@@ -347,6 +349,7 @@ module line_store #(
     .write_data   (pack_q),
     .write_mask   ({64{1'b1}}),
     .read_data    (read_data[1]),
+    .captured     (captured[1]),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_read    (bist_read),
@@ -365,6 +368,7 @@ module line_store #(
     .write_data   (pack_q),
     .write_mask   ({64{1'b1}}),
     .read_data    (read_data[2]),
+    .captured     (captured[2]),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_read    (bist_read),
@@ -383,6 +387,7 @@ module line_store #(
     .write_data   (pack_q),
     .write_mask   ({64{1'b1}}),
     .read_data    (read_data[3]),
+    .captured     (captured[3]),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_read    (bist_read),

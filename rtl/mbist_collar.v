@@ -20,7 +20,7 @@ module mbist_collar #(
   output [PORTS-1:0]                macro_bist_read,
   output [ADDRESS_WIDTH-1:0]        macro_bist_address,
   output [DATA_WIDTH-1:0]           macro_bist_data,
-  input  [PORTS*DATA_WIDTH-1:0]     macro_read_data
+  input  [PORTS*DATA_WIDTH-1:0]     captured_data
 );
 
   localparam GROUPS = DATA_WIDTH / 4;
@@ -33,6 +33,8 @@ module mbist_collar #(
   reg                      pattern_stage;
   reg                      clear_stage;
   reg  [PORTS-1:0]         read_pending;
+  reg  [PORTS-1:0]         read_captured;
+  reg                      expected_pending;
   reg                      expected;
   reg  [PORTS*GROUPS-1:0]  mismatch;
   reg  [PORTS*GROUPS-1:0]  mismatch_next;
@@ -84,20 +86,23 @@ module mbist_collar #(
   assign macro_bist_data    = {DATA_WIDTH{pattern_stage}};
 
   // Compare groups of four bits
+  // Take the data from the register at the macro pins, a cycle after the read, so that each macro output drives that register alone.
   always @(*) begin
     mismatch_next = {PORTS*GROUPS{1'b0}};
     for (port = 0; port < PORTS; port = port + 1) begin
       for (group = 0; group < GROUPS; group = group + 1) begin
-        mismatch_next[port*GROUPS+group] = read_pending[port] & (|(macro_read_data[port*DATA_WIDTH+group*4 +: 4] ^ {4{expected}}));
+        mismatch_next[port*GROUPS+group] = read_captured[port] & (|(captured_data[port*DATA_WIDTH+group*4 +: 4] ^ {4{expected}}));
       end
     end
   end
 
   // Hold fail flag
   always @(posedge clock) begin
-    read_pending <= macro_bist_select & read_stage;
-    expected     <= pattern_stage;
-    mismatch     <= mismatch_next;
+    read_pending     <= macro_bist_select & read_stage;
+    read_captured    <= read_pending;
+    expected_pending <= pattern_stage;
+    expected         <= expected_pending;
+    mismatch         <= mismatch_next;
     if (clear_stage) begin
       bist_fail <= 1'b0;
     end else if (|mismatch) begin

@@ -5,6 +5,7 @@ module sram_hist (
   input         read_enable,
   input  [8:0]  read_address,
   output [31:0] read_data,
+  input  [31:0] captured,
   input         write_enable,
   input  [8:0]  write_address,
   input  [31:0] write_data,
@@ -26,6 +27,7 @@ module sram_hist (
   wire [8:0]  macro_bist_address;
   wire [31:0] macro_bist_data;
   wire [31:0] port_b_data;
+  reg  [31:0] port_b_captured;
   wire        port_a_enable;
   wire        port_b_enable;
   wire        functional_conflict;
@@ -57,7 +59,7 @@ module sram_hist (
     .macro_bist_read    (macro_bist_read),
     .macro_bist_address (macro_bist_address),
     .macro_bist_data    (macro_bist_data),
-    .macro_read_data    ({port_b_data, read_data})
+    .captured_data      ({port_b_captured, captured})
   );
 
   // Instantiate memory macro, reading on A and writing on B
@@ -97,6 +99,12 @@ module sram_hist (
     .B_BIST_DIN  (macro_bist_data),
     .B_BIST_BM   ({32{1'b1}})
   );
+
+  // Register port B read data at the macro pins
+  // Only BIST reads port B, so this register stands in for a user's capture register.
+  always @(posedge clock) begin
+    port_b_captured <= port_b_data;
+  end
 
   // Check port address conflicts
   assign functional_conflict = port_a_enable & port_b_enable & ~macro_bist_enable & (read_address == write_address);

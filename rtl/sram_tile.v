@@ -8,6 +8,7 @@ module sram_tile (
   input  [63:0] write_data,
   input  [63:0] write_mask,
   output [63:0] read_data,
+  input  [63:0] captured,
   input         bist_enable,
   input         bist_write,
   input         bist_read,
@@ -47,7 +48,7 @@ module sram_tile (
     .macro_bist_read    (macro_bist_read),
     .macro_bist_address (macro_bist_address),
     .macro_bist_data    (macro_bist_data),
-    .macro_read_data    (read_data)
+    .captured_data      (captured)
   );
 
   // Instantiate memory macro

@@ -703,6 +703,7 @@ module tile_state #(
     .write_data   (ram_write_data),
     .write_mask   (ram_write_mask),
     .read_data    (read_data),
+    .captured     (read_data_q),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_read    (bist_read),
