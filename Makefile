@@ -81,7 +81,7 @@ $(BUILD)/6_eco_shift.odb: $(BUILD)/6_eco_func.odb flow/eco.tcl constraints/shift
 	MODE=shift SOURCE_STAGE=6_eco_func TARGET_STAGE=6_eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_shift.log
 
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco_shift.odb flow/eco.tcl constraints/capture.sdc
-	MODE=capture SOURCE_STAGE=6_eco_shift TARGET_STAGE=6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_capture.log
+	MODE=capture ROUTE=1 SOURCE_STAGE=6_eco_shift TARGET_STAGE=6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_capture.log
 
 # The final views come from the detailed route until the ECO routes clean
 $(BUILD)/final/6_final.odb: $(BUILD)/6_route.odb flow/finish.tcl

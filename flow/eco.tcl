@@ -46,7 +46,15 @@ foreach inst [$block getInsts] {
 
 step "repair hold and setup"
 remove_fillers
-global_route -start_incremental
+
+# Keep the router's view for the resizer on extracted wires
+# Its buffering moves read the global route. The test rounds work on
+# estimated wires.
+if {$mode eq "func"} {
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
 
 # Repair transitions with the test controls free
 # The resizer leaves nets under case analysis alone, and the output launch
@@ -89,47 +97,42 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] isCore]} { $inst setPlacementStatus PLACED }
 }
 puts "eco: [llength $changed] new or resized cells"
+if {$mode eq "func"} {
+  global_route -end_incremental
+}
 
-# Reroute every net on a changed cell
-step "reroute the changed nets"
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[info exists done([$net getName])]} continue
-    set done([$net getName]) 1
+# Route every signal net again in the last round
+# An incremental route of the touched nets stopped with DRT-1231 on SRAM pins
+# that it had not touched, so the last round routes the whole design from new
+# guides, as the route stage does.
+if {[info exists ::env(ROUTE)] && $::env(ROUTE)} {
+  step "route every signal net again"
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
     incr rerouted
   }
-}
-puts "eco: $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+  puts "eco: $rerouted nets rerouted"
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  pin_access
+  global_route -congestion_report_file $build_dir/reports/congestion_eco.rpt -verbose
+  report_overflow eco $build_dir/reports/congestion_eco.rpt
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
 
-# Route again from the SRAM pins if a pin loses its access
-# The router can stop with DRT-1231 on an SRAM pin whose net was not touched.
-# Rerouting every net on the SRAM pins then clears it.
-if {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} {
-  puts "eco: detailed route stopped ($message), rerouting the SRAM nets"
-  global_route -start_incremental
-  set sram_nets 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr sram_nets
-    }
-  }
-  puts "eco: $sram_nets SRAM nets rerouted"
-  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+  detailed_route {*}$route_args
+  repair_routed_antennas $build_dir/reports/eco_antennas $route_args
+} else {
+  step "fill the rows"
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 }
-
-step "fill the rows"
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
 

@@ -18,16 +18,8 @@ set route_args [list \
 detailed_route {*}$route_args
 
 # Repair antennas that the routed wires show
-# The fill is taken out so that the diodes find room, and put back before
-# the changed nets are routed again. Three rounds are allowed.
 step "repair antennas"
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $build_dir/reports/route_antennas_$round.rpt]} break
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-  detailed_route {*}$route_args
-}
+repair_routed_antennas $build_dir/reports/route_antennas $route_args
 global_connect
 
 step "check the route"

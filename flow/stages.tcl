@@ -32,3 +32,16 @@ proc hold_back_forwarded_outputs {} {
 proc release_forwarded_outputs {} {
   unset_path_exceptions -to [get_ports {pix_out_data[*] pix_out_valid pix_out_clk}]
 }
+
+# Repair antennas on the routed wires, at most three rounds
+# The fill is taken out so that the diodes find room, and put back before
+# the changed nets are routed again.
+proc repair_routed_antennas {report_prefix route_args} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file ${report_prefix}_$round.rpt]} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    detailed_route {*}$route_args
+  }
+}
