@@ -156,3 +156,13 @@ by ``scripts/power_maps.py`` from sign-off's supply analysis of run signoff-1.
      - LVS 25 of 25 items pass
      - 1,214,750
      - signoff.rst
+   * - eco-2
+     - 36f9120
+     - timing ECO with a full reroute of route-1, not in the sign-off chain
+     - -1.033 (sign-off, func, slow)
+     - -23.1 (func, slow)
+     - -0.610 (func, slow); -0.576 (shift, slow)
+     - 0
+     - 0 router markers, 0 antenna
+     - 1,243,381
+     - routing.rst

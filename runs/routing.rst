@@ -102,3 +102,74 @@ reliable within the same session. The final views are therefore written from
 route-1, and the ECO stays outside the sign-off chain until it routes clean.
 The next attempt writes the repaired database and routes it in a new session,
 or destroys every signal wire and routes again from the guides.
+
+Timing ECO with a full reroute (eco-2)
+--------------------------------------
+
+The stage now repairs in three rounds and routes once. The functional round
+reads sign-off's extraction of route-1 and keeps the global route for the
+resizer, since its buffering moves crash without it::
+
+   2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+   3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
+
+The shift and capture rounds work on estimated wires with ``test_mode`` and
+``scan_en`` free for ``repair_design``. They first stopped with
+``[ERROR EST-0104] inconsistent parasitics state``, because the fill had been
+removed after the estimate; they now estimate after removing it. The last
+round destroys the wires of all 66,574 signal nets and routes the design again
+from new guides, with the route stage's antenna rounds. It ran at 4 threads on
+commit 8a1e397's scripts and route-1's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - repair
+   * - func
+     - setup -0.907 to -0.631 ns in its own view (211 resized cells), hold
+       1,296 endpoints to +0.05 ns (33 buffers)
+   * - shift
+     - 14 slew and 18 fanout misses (30 buffers, 10 resized cells), hold
+       -2.105 ns to +0.051 ns (143 buffers)
+   * - capture
+     - hold on 71 endpoints (517 buffers)
+
+Global routing found no congested cell. Detailed routing went from 20,453
+markers to 0 in 8 passes, and three antenna rounds cleared 50, then 1, then 0
+nets. Utilization rose from 53.6% to 54.2% (73,158 cells). Sign-off's
+parasitics, slack, clocks and electrical checks on the rerouted design
+(``-D final=eco_final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-1 (signoff-1)
+     - eco-2
+   * - func setup, slow
+     - -0.907 ns, 83 endpoints
+     - -1.033 ns, 85 endpoints
+   * - func hold, slow / fast
+     - -0.831 / -0.445 ns
+     - -0.610 / -0.657 ns
+   * - shift hold, slow
+     - -2.73 ns, 127 endpoints
+     - -0.576 ns, 130 endpoints
+   * - capture hold, slow
+     - -3.16 ns
+     - -3.45 ns
+   * - removal, fast
+     - -0.128 ns
+     - -0.346 ns
+   * - slew misses, slow
+     - 1,765
+     - 1,663 (worst now a tile-state RAM input, 4.1 ns)
+
+The routing problem of eco-1 is solved, but the repairs were made on route-1's
+extraction and the new route changes every wire, so setup and fast-corner hold
+moved the wrong way while shift hold gained 2.2 ns. The ECO therefore stays
+outside the sign-off chain. The next step is a second functional round on
+eco-2's own extraction, with an incremental route of the touched nets and the
+full reroute only as the fallback.
+
