@@ -613,7 +613,11 @@ March C- twice, once on the solid background and once on the inverted one. In
 the two-port histogram memories even words are written on port B and read on
 port A, and odd words the other way round, so both ports are tested for reads
 and for writes. The 64-word memories ignore addresses from 64 up. Each collar
-compares the read data and returns a sticky fail bit. The macros allow no
+compares the read data one cycle after the read, from the register at the
+macro's pins, and returns a sticky fail bit. The line stores keep that
+register's clock gate open during BIST, and the histogram's second port, which
+only BIST reads, gets a register of its own, so every macro output drives one
+register and nothing else. The macros allow no
 access next to a ``*_BIST_EN`` change, so the collars hold every ``*_MEN`` and
 ``*_BIST_MEN`` low at the edge before, at and after each change. When the
 datapath reset is released, the initialisation clears the tile state and

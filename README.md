@@ -45,7 +45,12 @@ OCV, unless the row names another run.
 ## RTL freeze
 
 The RTL is frozen at commit 36f9120. Later RTL changes need a reason from a
-report, a review or a failing test. At 52% utilization the routed design of
+report, a review or a failing test. Two have been made since:
+
+| commit | change | reason |
+|---|---|---|
+| 4ebdc5d | IRQ_STATUS bit 6 (tile commit late) and a histogram assertion | review findings R21 and R19 (doc/design_review.rst) |
+| 522b1d8 | the BIST collars compare the register at the macro pins, a cycle after the read | signoff-1: setup -0.907 ns on 83 collar registers and 20 SRAM outputs over 64 fF | At 52% utilization the routed design of
 route-1 (1,214,750 um2 of cells and 1,603,098 um2 of macros) gives a 3:2 core
 of 1900.80 um by 2850.12 um (3,960 sites by 754 rows) and a die of 2661.12 um by
 3613.68 um. The layout of this pass still uses the core of 1871.52 um by
@@ -64,7 +69,7 @@ The project's netlist simulations of scan shift (eight chains of 1130 and 1131
 flops), memory BIST (good memories and three planted faults) and the
 four-state start-up pass on the final netlist.
 
-Open, each listed in `signoff/pending` or `tb/pending` with its figure and cause:
+Open, each listed in `signoff/pending` with its figure and cause:
 
 - Timing: setup in the BIST collars' compare, hold behind the clock gates, and
   the test modes' scan links between the pixel and core clock branches. The
