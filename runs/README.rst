@@ -166,3 +166,13 @@ by ``scripts/power_maps.py`` from sign-off's supply analysis of run signoff-1.
      - 0 router markers, 0 antenna
      - 1,243,381
      - routing.rst
+   * - signoff-2
+     - 36f9120
+     - ``make signoff`` from a clean checkout of af0905b
+     - -0.907 (func); -2.52 (capture)
+     - -21.6 (func, slow)
+     - -0.831 (func, slow); -2.73 (shift, slow)
+     - 0
+     - DRC clean, LVS 25 of 25
+     - 1,214,750
+     - signoff.rst

@@ -131,4 +131,44 @@ this die) and left Metal1 to Metal3 windows under their minimum, which
 ``scripts/density_fill.py`` now adds in the GDS rule. On the chip it raised
 Activ from 30.4 to 39.1% and every metal layer above 42%, and the kit's density
 deck found no marker on it. The Metal2 and Metal4 area and Metal5 end-cap
-markers are not yet diagnosed.
+markers came from the same turned ring: with the ring corrected they are gone
+in run signoff-2 below.
+
+Sign-off from a clean checkout (signoff-2)
+------------------------------------------
+
+Run signoff-2 is ``make NUM_CORES=8 signoff`` in a fresh clone of commit
+af0905b (RTL of 36f9120) with an empty build folder. It rebuilt synthesis,
+the floorplan, placement, the clock tree, global and detailed routing, the
+final views and the GDS with the corrected seal ring, the kit's metal fill and
+``scripts/density_fill.py``, and then ran every check of the sign-off command
+in every mode at three corners and the project's own scripts. The flow took
+about 110 minutes and the sign-off scripts 130, 105 of them in DRC.
+
+The layout is the same as route-1's to the last figure: slack, clocks,
+electrical, power (115.04 mW) and the IR drop repeat signoff-1 exactly, so the
+flow repeats at a fixed thread count. What changed is the GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-1
+     - signoff-2
+   * - drc
+     - 61 of 64 rules broken
+     - every rule clean; 844 markers where a bond pad meets its I/O cell lie
+       inside the kit's black boxes and are not counted
+   * - lvs
+     - fail
+     - 25 of 25 items pass
+
+The verdict is SIGNOFF FAIL with 22 checks passed: the only failed item is
+the pending row for DRC, which the command asks to remove because nothing
+fails under it, and it has been removed. Slack, clocks, electrical, routing
+(top layer) and mutants stay open as listed in ``signoff/pending``. The
+project's scripts gave the same results as in signoff-1: the DDR proof, the
+scan, BIST and four-state netlist simulations, the floorplan check and the
+power maps pass, and the clock tree report fails (skew 3.41 ns, insertion
+6.59 ns at slow).
+
