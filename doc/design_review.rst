@@ -10,8 +10,9 @@ covers it. Findings R18 to R23 come from a second reading of the plan, made
 after the first layout pass, that worked further cases through its data flow
 and resets. Bench runs are named by their plusargs. The status gives the result
 of the covering run, or says that it has not run yet. The ten bench runs all
-passed on the design at commit 30e7c7c. Run signoff-1 is the sign-off of the
-routed design of commit 79e693c.
+pass on the design at commit 8a1e397. Run signoff-1 is the sign-off of the
+routed design of commit 79e693c, signoff-2 of a clean checkout of af0905b and
+signoff-3 of a clean checkout of 8a1e397.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +125,10 @@ routed design of commit 79e693c.
        cleared afterwards.
      - Bench run test=bist (BIST mid-frame, then traffic checked), the BIST
        netlist simulation, ``bist`` mode timing
-     - bench and netlist simulation passed; run signoff-1 misses setup in
-       ``bist`` by 0.907 ns on the collars' compare after the SRAM read
+     - bench and netlist simulation passed; run signoff-1 missed setup in
+       ``bist`` by 0.907 ns on the collars' compare after the SRAM read, so
+       the collars now compare the register at the macro pins (commit
+       522b1d8), and that path no longer leads in signoff-3
    * - R10
      - A serial minimum over all candidates does not finish before the next
        capture for a one-pixel trailing segment (W = 129 or 3969) or for
@@ -144,8 +147,9 @@ routed design of commit 79e693c.
      - Four delay cells on the data and valid outputs only, about 2.3 ns at
        slow and 1.0 ns at fast
      - Sign-off timing, output hold in ``func`` at both corners
-     - passed: run signoff-1 gives output hold +0.839 ns (slow) and
-       +0.118 ns (fast), and output setup +0.750 ns (slow)
+     - passed in signoff-1 and signoff-2 (hold +0.839 ns slow, +0.118 ns
+       fast); missed by 0.044 ns at fast in signoff-3 on the layout of the
+       current RTL, listed in ``signoff/pending``
    * - R12
      - Cells take about 0.8 mm2, not 0.6, because of 7,000 to 8,000 scan
        flops. The first core size would end near 56% utilization and the SAD

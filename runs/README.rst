@@ -11,7 +11,8 @@ and the fix for each run that decided something.
 Generated files: ``signoff.csv`` is written by ``signoff run --record`` in
 ``make signoff``; ``placed.png`` and ``routed.png`` by ``make picture``
 (``scripts/layout_picture.tcl``); ``ir_drop_vdd.png`` and ``current_vss.png``
-by ``scripts/power_maps.py`` from sign-off's supply analysis of run signoff-1.
+by ``scripts/power_maps.py`` from sign-off's supply analysis of run signoff-1
+(signoff-2 gives the same maps). The pictures show the layout of run signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -175,4 +176,14 @@ by ``scripts/power_maps.py`` from sign-off's supply analysis of run signoff-1.
      - 0
      - DRC clean, LVS 25 of 25
      - 1,214,750
+     - signoff.rst
+   * - signoff-3
+     - 8a1e397
+     - ``make signoff`` from a clean checkout of 8a1e397; DRC and the project's scripts had not finished when this was recorded
+     - -2.187 (func); -3.65 (capture)
+     - -100.1 (func, slow)
+     - -0.512 (func, slow); -1.59 (shift, slow)
+     - 0
+     - LVS 25 of 25; DRC not finished
+     - not read
      - signoff.rst

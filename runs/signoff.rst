@@ -172,3 +172,59 @@ scan, BIST and four-state netlist simulations, the floorplan check and the
 power maps pass, and the clock tree report fails (skew 3.41 ns, insertion
 6.59 ns at slow).
 
+Sign-off of the current RTL (signoff-3)
+---------------------------------------
+
+Run signoff-3 is ``make NUM_CORES=8 signoff`` in a fresh clone of commit
+8a1e397, whose RTL adds IRQ_STATUS bit 6 and moves the BIST collars' compare
+behind the register at the macro pins. The flow was rebuilt from synthesis, so
+placement, the clock tree and the repairs differ from signoff-2 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-2 (af0905b)
+     - signoff-3 (8a1e397)
+   * - func setup, slow
+     - -0.907 ns, 83 endpoints (collar compare)
+     - -2.187 ns, 125 endpoints (code parser)
+   * - func hold, slow / fast
+     - -0.831 / -0.445 ns
+     - -0.512 / -0.244 ns
+   * - output hold, fast
+     - +0.118 ns
+     - -0.044 ns (pix_out_data[13] and 7 more)
+   * - removal, fast
+     - -0.128 ns
+     - pass
+   * - shift hold, slow
+     - -2.73 ns
+     - -1.59 ns
+   * - capture setup / hold, slow
+     - -2.52 / -3.16 ns
+     - -3.65 / -3.92 ns
+   * - clock-pin slew at typical
+     - 432 ps, 162 pins
+     - 447 ps, 166 pins
+   * - capture port skew, slow
+     - 0.83 ns
+     - 1.46 ns (and 1.45 ns in shift)
+   * - slew / capacitance / fanout misses, slow
+     - 1,765 / 20 / 29
+     - 1,569 / 24 / 26
+
+The collar compare no longer appears among the setup misses. The worst setup
+path now runs from ``lines_ahead_q[1]`` to ``flushing`` in the code parser
+through seven ``sg13g2_dlygate4sd3_1`` cells (``hold17954`` to ``hold19365``,
+4.9 ns of the 10.4 ns of data delay) that the global-route stage's hold repair
+added, which that step is allowed to do at the cost of setup. The SRAM read
+data pins still carry up to 103 fF, now on the wire to their single capture
+register, which is not yet placed at the pins. Design, size, structure,
+equivalence, bench, crossings, coverage, gatesim, antenna, placement, grid,
+macros, power, parasitics, corners, sdc, constrained, exceptions, IR, RTL and
+LVS pass, and routing (top layer) and mutants (24 of 30) stay open. The DRC
+deck and the project's scripts were still running when these records were
+written, so this run has no verdict here, and ``runs/signoff.csv`` still holds
+the figures of signoff-2.
+

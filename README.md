@@ -13,34 +13,36 @@ flow scripts and sign-off configuration, from specification to GDS.
 
 IR drop at 1.25 times the power-virus power: `runs/ir_drop_vdd.png`.
 
-The design is not signed off. The first full pass reached a GDS with seal ring
-and fill, and `make signoff` ran every check in every mode on it (run
-signoff-1). Its verdict and the misses are below and in `signoff/pending`.
+The design is not signed off. `make signoff` from a clean checkout rebuilds
+it to a GDS with seal ring and fill and runs every check in every mode (runs
+signoff-2 and signoff-3). DRC (signoff-2) and LVS (both runs) are clean; timing, the clock tree,
+electrical rules, the top routing layer and mutants are open, as listed below
+and in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures come from run signoff-1: `make signoff` on the working checkout of
-commit 79e693c (RTL of 36f9120), whose layout was built by the stages of that
-commit from an empty build folder, with the final views written from the
-detailed route (route-1). Timing is sign-off's, on extracted parasitics with 5%
-OCV, unless the row names another run.
+Figures come from run signoff-3: `make signoff` in a clean clone of commit
+8a1e397, the current RTL (see RTL freeze), with the final views written from
+the detailed route. Run signoff-2 is the same command on commit af0905b (RTL
+of the freeze); where its figure differs, it is given too. Timing is
+sign-off's, on extracted parasitics with 5% OCV.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | worst setup slack -0.907 ns in func (83 endpoints, SRAM read data into the BIST collars' compare); missed | signoff-1 |
-| hold at the fast corner, 50 ps uncertainty | func -0.445 ns (751 endpoints), shift -1.13 ns, capture -1.13 ns; missed | signoff-1 |
-| pixel input 6.5 ns max, 1.0 ns min | setup +1.34 ns; hold -0.065 ns at slow (missed) and +0.504 ns at fast | signoff-1 |
-| pixel output 4.0 ns before each edge, hold 0 | setup +0.750 ns at slow; hold +0.839 ns at slow and +0.118 ns at fast | signoff-1 |
-| SPI 18 ns in and out | `spi_miso` setup +13.3 ns; input hold +0.545 ns at fast | signoff-1 |
-| skew 0.6 ns, insertion 3.5 ns from the pad | on extracted wires: skew 3.41 ns and insertion 6.59 ns at slow, skew 1.57 ns at fast; missed | signoff-1 (scripts/clock_report.tcl) |
+| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | func setup -2.19 ns (125 endpoints, code-parser control paths through hold delay cells); signoff-2 -0.907 ns (83 endpoints, the BIST collars' compare, now moved behind a register); missed | signoff-3, signoff-2 |
+| hold at the fast corner, 50 ps uncertainty | func -0.244 ns (72 endpoints), shift -0.572 ns; signoff-2 func -0.445 ns, shift -1.13 ns; missed | signoff-3, signoff-2 |
+| pixel input 6.5 ns max, 1.0 ns min | setup +1.39 ns; hold -0.254 ns at slow (missed); signoff-2 hold -0.065 ns at slow and +0.504 ns at fast | signoff-3, signoff-2 |
+| pixel output 4.0 ns before each edge, hold 0 | setup +0.571 ns at slow; hold +0.580 ns at slow and -0.044 ns at fast (missed); signoff-2 setup +0.750 ns, hold +0.839 ns slow and +0.118 ns fast | signoff-3, signoff-2 |
+| SPI 18 ns in and out | `spi_miso` setup +12.7 ns | signoff-3 |
+| skew 0.6 ns, insertion 3.5 ns from the pad | on extracted wires: skew 3.41 ns and insertion 6.59 ns at slow, skew 1.57 ns at fast; missed. The project's scripts had not run on signoff-3 when this landed | signoff-2 (scripts/clock_report.tcl) |
 | one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | bench test=throughput |
 | corrected pixel within two line times plus 44 core cycles | worst 29.2 core cycles beyond two line times | bench test=latency |
-| static IR drop 2% at 1.25 times the power-virus power (1.6% at its own power) | VDD 1.06%, VSS 0.86% at the workload's power, fed from the ten core pads | signoff-1 |
-| current density under 70% of the LEF's DC limits at 1.25 times that power | worst 76.5% of the 70% bound (Metal1, VSS), every via under 15%; drop at 1.25 times 1.32% (VDD) and 1.08% (VSS) | signoff-1 and scripts/power_maps.py |
-| about 31,000 cells | 49,394 synthesized at radius 6 (61,638 at radius 10), 71,390 placed with scan, tree, ties and repair | signoff-1, synth-radius |
-| 52% utilization at RTL freeze | 53.6% on the routed design in the pinned core; the 52% outline is given below | route-1 |
-| bench, coverage, mutants | bench 10 of 10 runs pass on RTL and both netlists; coverage passes; mutants 25 of 30 (all) and 15 of 20 (control) | signoff-1 |
-| DRC, LVS, GDS with seal ring and fill | signoff-1: DRC and LVS fail, traced to a seal ring drawn turned a quarter; with the ring corrected and Activ, poly and metal density fill added, LVS passes all 25 items (lvs-sealfix); DRC not yet rerun | signoff-1, lvs-sealfix |
+| static IR drop 2% at 1.25 times the power-virus power (1.6% at its own power) | sign-off's IR check passes in signoff-3; VDD 1.06%, VSS 0.86% at the workload's power in signoff-2, fed from the ten core pads | signoff-3, signoff-2 |
+| current density under 70% of the LEF's DC limits at 1.25 times that power | worst 76.5% of the 70% bound (Metal1, VSS), every via under 15%; drop at 1.25 times 1.32% (VDD) and 1.08% (VSS) | signoff-2 (scripts/power_maps.py) |
+| about 31,000 cells | 49,394 synthesized at radius 6 on the freeze RTL (61,638 at radius 10); 71,390 in route-1 and 73,158 after its ECO (eco-2) | signoff-2, synth-radius, eco-2 |
+| 52% utilization at RTL freeze | 53.6% on the routed design of route-1 in the pinned core; the 52% outline is given below | route-1 |
+| bench, coverage, mutants | bench 10 of 10 runs pass on RTL and both netlists; coverage passes; mutants 24 of 30 (all, 26 needed) and 15 of 20 (control) | signoff-3 |
+| DRC, LVS, GDS with seal ring and fill | signoff-2: DRC clean (844 markers where a bond pad meets its I/O cell lie inside the kit's black boxes) and LVS 25 of 25; signoff-3: LVS 25 of 25, DRC still running when this landed | signoff-3, signoff-2 |
 
 ## RTL freeze
 
@@ -61,31 +63,37 @@ and `flow/floorplan.tcl` does not take the frozen outline yet.
 
 Closed: the whole design at full size (radius 6, 39 SAD units) taken through
 scan, clock tree, global and detailed routing (no router violation, no antenna
-violation), the GDS with the kit's seal ring and metal fill, and every check of
-the sign-off command in every mode at three corners. Equivalence, the RTL
-match, gate-level simulation of the bench on both netlists, crossings, power,
-static IR drop, the grid, placement, macros, constraints and exceptions pass.
-The project's netlist simulations of scan shift (eight chains of 1130 and 1131
-flops), memory BIST (good memories and three planted faults) and the
-four-state start-up pass on the final netlist.
+violation), the GDS with the kit's seal ring, metal fill and the project's
+Activ, poly and metal density fill, and every check of the sign-off command in
+every mode at three corners, from a clean checkout. DRC (signoff-2) and LVS,
+equivalence,
+the RTL match, gate-level simulation of the bench on both netlists, crossings,
+power, static IR drop, the grid, placement, macros, antennas, constraints and
+exceptions pass. The project's netlist simulations of scan shift, memory BIST
+(good memories and three planted faults) and the four-state start-up pass on
+the final netlist. The review findings R18 to R23 each have a bench check that
+passes and fails on its planted fault.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Timing: setup in the BIST collars' compare, hold behind the clock gates, and
-  the test modes' scan links between the pixel and core clock branches. The
-  timing ECO that repairs them (`make eco`) ended with 2,924 router markers and
-  is kept out of the final views (runs/routing.rst).
+- Timing: setup on control paths that global-route hold repair lengthened,
+  hold behind the clock gates, the test modes' scan links between the pixel
+  and core clock branches, capture-mode half-cycle paths, and pixel output
+  hold at fast (-0.044 ns in signoff-3). The timing ECO (`make eco`) now routes
+  clean with a full reroute and gains 2.2 ns of shift hold, but loses setup on
+  the new wires, so it stays out of the final views (runs/routing.rst, eco-2).
 - Clock tree skew and insertion: the gated registers land 1.2 to 1.5 ns after
   the ungated ones (runs/clock-tree.rst), and clock-pin slew at typical exceeds
-  150 ps on 162 gated registers.
-- Electrical: 1,765 slow-corner slew misses, most on the test_mode net after
-  the output launch moved the test muxes to the pads, 20 SRAM read-data pins
-  over their 64 fF limit, and 29 fanout misses.
+  150 ps on 166 gated registers.
+- Electrical: 1,569 slow-corner slew misses, most on the test_mode net after
+  the output launch moved the test muxes to the pads, 24 SRAM read-data pins
+  over their 64 fF limit, and 26 fanout misses.
 - The port nets of the bond pads lie on TopMetal2, above the locked top
   signal layer Metal5.
-- Mutants catch 25 of 30 in the all-modules draw, one short of 26.
+- Mutants catch 24 of 30 in the all-modules draw, two short of 26.
 - The correlator rows are not held to their channels, no flank tracks are
-  reserved, and no Metal5 stripes run over the cell rows.
+  reserved, no Metal5 stripes run over the cell rows, and `flow/floorplan.tcl`
+  does not yet use the frozen outline.
 
 ## Using the repository
 
