@@ -44,13 +44,15 @@ set core_width [expr {ceil(sqrt($core_area * 2.0 / 3.0) / $site_width) * $site_w
 set core_height [expr {ceil($core_width * 1.5 / $row_height) * $row_height}]
 puts [format "cells %.0f um2, macros %.0f um2, core from the estimate %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
-# Pin the core to 3899 sites by 743 rows
-# The estimate follows the netlist, and at 49,000 cells it shrank the core
-# until the tile-state RAMs' supply pins missed the grid (PSM-0069). The pinned
-# outline is the 3:2 core that the radius-6 design placed at about 50%.
-set core_width [expr {3899 * $site_width}]
-set core_height [expr {743 * $row_height}]
-puts [format "core pinned to %.2f x %.2f um" $core_width $core_height]
+# Build the outline frozen at RTL freeze
+# The estimate above follows the netlist and is only reported. The frozen core
+# is 3,960 sites by 754 rows (1900.80 x 2850.12 um), the 3:2 rectangle that the
+# first full pass routed at 52%, and the die around it is 2661.12 x 3613.68 um.
+set core_sites 3960
+set core_rows 754
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "frozen core %.2f x %.2f um" $core_width $core_height]
 
 # Leave the pad ring, bond pads and seal ring offset around the core
 # A pad is 180 um deep behind 140 um of bond pad and seal ring, and 60 um

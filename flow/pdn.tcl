@@ -16,8 +16,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# Centre one TopMetal1 stripe pair over the east flank macros
+# The tile-state RAMs are only 64 um wide once turned, so with a 75.6 um pitch
+# a fixed offset can leave one of their rails with no stripe above it (PSM-0069).
+set stripe_pitch 75.6
+set tile_box [[dict get $flank_macros tile,front] getBBox]
+set tile_centre [expr {([$tile_box xMin] + [$tile_box xMax]) / 2.0 / $dbu}]
+set stripe_offset [expr {fmod($tile_centre - $stripe_pitch / 4.0 - 1.1 - $core_x0, $stripe_pitch)}]
+puts [format "TopMetal1 stripes every %.1f um from %.2f um" $stripe_pitch $stripe_offset]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $stripe_pitch -offset $stripe_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch $stripe_pitch -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -45,6 +45,14 @@ verdict [expr {$utilization >= 44.0 && $utilization <= 56.0}] utilization [forma
 set ratio [expr {double([$core dy]) / [$core dx]}]
 verdict [expr {abs($ratio - 1.5) < 0.01}] core_aspect [format "%.0f x %.0f um, height over width %.3f" [um [$core dx]] [um [$core dy]] $ratio]
 
+# Check the frozen outline
+# The core and die were fixed at RTL freeze, to the database unit.
+set die [$block getDieArea]
+set frozen_core [expr {[$core dx] == round(1900.80 * $dbu) && [$core dy] == round(2850.12 * $dbu)}]
+set frozen_die [expr {[$die dx] == round(2661.12 * $dbu) && [$die dy] == round(3613.68 * $dbu)}]
+verdict [expr {$frozen_core && $frozen_die}] outline [format "core %.2f x %.2f um, die %.2f x %.2f um (frozen 1900.80 x 2850.12, 2661.12 x 3613.68)" \
+  [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]]]
+
 # Find the side that a macro's pins face
 proc pin_side {inst} {
   set box [$inst getBBox]
@@ -128,7 +136,6 @@ set pad_order [dict create \
   east {pix_out_data_0 pix_out_data_1 pix_out_data_2 pix_out_data_3 pix_out_data_4 pix_out_data_5 pix_out_data_6 pix_out_data_7 iovdd_e0 iovss_e0 vss_e pix_out_clk vdd_e pix_out_valid iovdd_e1 pix_out_data_8 pix_out_data_9 pix_out_data_10 pix_out_data_11 pix_out_data_12 pix_out_data_13 pix_out_data_14 pix_out_data_15} \
   north {spi_sclk spi_cs_n iovdd_n0 vdd_n vss_n iovss_n0 spi_mosi spi_miso irq} \
   south {clk vdd_s0 vss_s0 rst_n iovdd_s0 test_mode vdd_s1 vss_s1 scan_en}]
-set die [$block getDieArea]
 set faults {}
 dict for {side names} $pad_order {
   set previous -1

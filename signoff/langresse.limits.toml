@@ -51,6 +51,22 @@ modes = ["func", "bist"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# Scan capture of the pixel and SPI domains at their own rates, where the
+# design captures each domain on its own clock
+[[timing.clock]]
+name = ["pix_in_clk", "pix_out_clk"]
+modes = ["capture"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+optional = true
+
+[[timing.clock]]
+name = ["spi_sclk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
 # Any other clock: at least 3% of the mode's fastest period
 [[timing.clock]]
 name = ["*"]
@@ -99,11 +115,20 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 against = "pin"
 
-# Scan capture: inputs held by the tester, a quarter of the period
+# Scan capture: the tester holds the inputs through each capture edge and
+# changes them halfway between the capture edges of the port's own clock,
+# which for the pixel bus are both edges
+[[timing.port]]
+name = ["pix_in_data*", "pix_in_valid"]
+modes = ["capture"]
+input_pct = [25.0, 25.0]
+both_edges = true
+against = "pin"
+
 [[timing.port]]
 name = ["*"]
 modes = ["capture"]
-input_pct = [0.0, 25.0]
+input_pct = [50.0, 50.0]
 against = "pin"
 
 # Board: mid-size driver, 10 pF on every output
@@ -116,3 +141,10 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100
+
+# Outline fixed at RTL freeze: a 3:2 core of 1900.80 um by 2850.12 um at 52%
+# utilization, in a die of 2661.12 um by 3613.68 um (9,616,436 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 9600000
+max = 9617000
