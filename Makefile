@@ -15,7 +15,7 @@ BUILD ?= $(CURDIR)/build/langresse
 export BUILD_DIR := $(BUILD)
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := $(wildcard constraints/*.sdc)
-FUNC_SDC := constraints/func.sdc constraints/functional.sdc constraints/environment.sdc
+FUNC_SDC := constraints/func.sdc constraints/functional.sdc constraints/clocks.sdc constraints/crossings.sdc constraints/environment.sdc
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -53,10 +53,14 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/synth/1_synth.v flow/floorplan.tcl flow/pads.
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/stages.tcl flow/launch.tcl $(FUNC_SDC)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_tree.tcl flow/stages.tcl flow/launch.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
 
-$(BUILD)/5_groute.odb: $(BUILD)/4_cts.odb flow/groute.tcl flow/stages.tcl
+# Hold on the scan links between clock branches
+$(BUILD)/4_shift_hold.odb: $(BUILD)/4_cts.odb flow/shift_hold.tcl constraints/shift.sdc
+	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(BUILD)/logs/4_shift_hold.log
+
+$(BUILD)/5_groute.odb: $(BUILD)/4_shift_hold.odb flow/groute.tcl flow/stages.tcl
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/5_groute.log
 
 $(BUILD)/6_route.odb: $(BUILD)/5_groute.odb flow/route.tcl

@@ -8,19 +8,20 @@ if {![file exists [file join $constraints_dir environment.sdc]]} {
   set constraints_dir [file normalize constraints]
 }
 
-# Create the core clock for at-speed capture
-create_clock -name clk -period 8.696 [get_ports clk]
-set_clock_uncertainty -setup 0.261 [get_clocks clk]
-set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# Capture every domain on its own clock
+# With scan_en low the clock muxes pass the functional clocks, so the tester
+# pulses clk, pix_in_clk or spi_sclk at its functional rate. The forwarded
+# clock is held low by the test multiplexer and has no clock here.
+source [file join $constraints_dir clocks.sdc]
 
-# Propagate the clock once the tree is built
+# Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 # Hold the test controls in capture
-# In test mode every register runs on clk through the clock muxes, and the
-# functional inputs of the scan flops are selected.
+# test_mode bypasses the reset synchronizers, and scan_en low selects the
+# functional inputs of the scan flops and the functional clocks.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -31,14 +32,27 @@ source [file join $constraints_dir environment.sdc]
 # recovery and removal are timed in the functional mode.
 set_case_analysis 1 [get_ports rst_n]
 
-# Tester inputs at a quarter of the period
-set tester_inputs [get_ports {pix_in_data[*] pix_in_valid pix_in_clk spi_sclk spi_cs_n spi_mosi}]
-set_input_delay -clock clk -max 2.174 $tester_inputs
-set_input_delay -clock clk -min 0.0 $tester_inputs
+# Pixel inputs change a quarter period after each edge
+# The pixel bus is captured on both edges, so the tester moves it halfway
+# between a rising and the next falling edge, and holds it through both.
+set pixel_inputs [get_ports {pix_in_data[*] pix_in_valid}]
+set_input_delay -clock pix_in_clk -max 5.0 $pixel_inputs
+set_input_delay -clock pix_in_clk -min 5.0 $pixel_inputs
+set_input_delay -clock pix_in_clk -clock_fall -max 5.0 -add_delay $pixel_inputs
+set_input_delay -clock pix_in_clk -clock_fall -min 5.0 -add_delay $pixel_inputs
+
+# SPI inputs change halfway between rising edges of spi_sclk
+set_input_delay -clock spi_sclk -max 20.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -min 20.0 [get_ports {spi_mosi spi_cs_n}]
 
 # Release the outputs
-# The tester strobes no output during the capture cycle and unloads the
-# captured state through the chains in shift mode, so outputs carry no check here.
+# The tester strobes no output during capture and unloads the captured state
+# through the chains in shift mode, so outputs carry no check here.
 set_output_delay -clock clk -max 0.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
 set_false_path -to [all_outputs]
+
+# Bound the crossings as in functional mode
+# The tester pulses one domain per capture, so no crossing is launched and
+# captured in the same capture window.
+source [file join $constraints_dir crossings.sdc]

@@ -1,19 +1,13 @@
 # Functional clocks and interfaces
 
-# Create the core, pixel and SPI clocks
-create_clock -name clk -period 8.696 [get_ports clk]
-create_clock -name pix_in_clk -period 20.0 [get_ports pix_in_clk]
-create_clock -name spi_sclk -period 40.0 [get_ports spi_sclk]
+source [file join $constraints_dir clocks.sdc]
 
 # Forward the pixel clock through the output DDR mux
 create_generated_clock -name pix_out_clk -combinational \
   -source [get_ports pix_in_clk] -master_clock pix_in_clk [get_ports pix_out_clk]
 
-# Set uncertainty
-set_clock_uncertainty -setup 0.261 [get_clocks clk]
-set_clock_uncertainty -setup 0.6 [get_clocks {pix_in_clk pix_out_clk}]
-set_clock_uncertainty -setup 1.2 [get_clocks spi_sclk]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+set_clock_uncertainty -setup 0.6 [get_clocks pix_out_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks pix_out_clk]
 
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -75,18 +69,4 @@ set_output_delay -clock clk 0.0 [get_ports irq]
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 
-# Bound the pixel and core crossings
-# The FIFOs pass Gray pointers through synchronizers and hold their data words
-# until the pointer has crossed, so each path needs only a bound below the core period.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_in_clk] -to [get_clocks clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_in_clk]
-set_false_path -hold -from [get_clocks pix_in_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_in_clk]
-
-# Bound the SPI and core crossings
-# Register requests cross by a toggle and a synchronizer with address and data
-# held stable, and read data is held for a dummy byte before spi_sclk samples it.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
-set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+source [file join $constraints_dir crossings.sdc]

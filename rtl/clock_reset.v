@@ -6,6 +6,7 @@ module clock_reset (
   input  rst_n,
   input  spi_cs_n,
   input  test_mode,
+  input  scan_en,
   input  soft_reset,
   input  bist_run,
   input  bist_running,
@@ -27,18 +28,26 @@ wire pix_out_reset_sync_n;
 wire pix_out_launch_sync_n;
 reg  datapath_hold;
 
+// Run every register on clk only while scan shifts
+// In capture each domain keeps its own clock, so it is captured at its own
+// rate. The tester changes scan_en only with every clock stopped low, which
+// keeps this select from cutting a clock pulse.
+wire shift_clock_select;
+
+assign shift_clock_select = test_mode & scan_en;
+
 // split the pixel clock into its input and output branches
 clock_mux u_pix_in_mux (
   .clock_0(pix_in_clk),
   .clock_1(clk),
-  .select(test_mode),
+  .select(shift_clock_select),
   .clock(pix_in_clock)
 );
 
 clock_mux u_pix_out_mux (
   .clock_0(pix_in_clk),
   .clock_1(clk),
-  .select(test_mode),
+  .select(shift_clock_select),
   .clock(pix_out_clock)
 );
 
@@ -46,7 +55,7 @@ clock_mux u_pix_out_mux (
 clock_mux u_spi_mux (
   .clock_0(spi_sclk),
   .clock_1(clk),
-  .select(test_mode),
+  .select(shift_clock_select),
   .clock(spi_clock)
 );
 

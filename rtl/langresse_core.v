@@ -251,6 +251,7 @@ clock_reset u_clock_reset (
   .rst_n                  (rst_n),
   .spi_cs_n               (spi_cs_n),
   .test_mode              (test_mode),
+  .scan_en                (scan_en),
   .soft_reset             (soft_reset),
   .bist_run               (bist_run),
   .bist_running           (bist_running),

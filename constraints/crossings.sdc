@@ -1,0 +1,17 @@
+# Clock-domain crossings
+
+# Bound the pixel and core crossings
+# The FIFOs pass Gray pointers through synchronizers and hold their data words
+# until the pointer has crossed, so each path needs only a bound below the core period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_in_clk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_in_clk]
+set_false_path -hold -from [get_clocks pix_in_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_in_clk]
+
+# Bound the SPI and core crossings
+# Register requests cross by a toggle and a synchronizer with address and data
+# held stable, and read data is held for a dummy byte before spi_sclk samples it.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
