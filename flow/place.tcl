@@ -13,6 +13,44 @@ set_routing
 step "global placement"
 global_placement -density 0.62 -routability_driven -pad_left 1 -pad_right 1
 
+# Pull each read-data register to its macro pin
+# The macros' read data leaves about 6.5 ns into the 8.7 ns cycle and their
+# output pins are rated for 64 fF, so each register that a DOUT pin feeds is
+# moved in front of that pin, 5 um out (past the 4 um halo), before legalization.
+step "place the read-data registers"
+set moved 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} { lappend loads $load }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+    set register [[lindex $loads 0] getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    set width [[$register getMaster] getWidth]
+    set height [[$register getMaster] getHeight]
+    set gap [expr {round(5.0 * $dbu)}]
+    set distances [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+    switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+      0 { set x [expr {[$box xMin] - $gap - $width}]; set y [expr {$pin_y - $height / 2}] }
+      1 { set x [expr {[$box xMax] + $gap}]; set y [expr {$pin_y - $height / 2}] }
+      2 { set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMin] - $gap - $height}] }
+      3 { set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMax] + $gap}] }
+    }
+    $register setLocation $x $y
+    incr moved
+  }
+}
+puts "moved $moved read-data registers to their macro pins"
+
 step "stitch the scan chains"
 stitch_scan_chains
 

@@ -40,13 +40,47 @@ proc falling_edge {inst} {
   return 0
 }
 
+# Find the clock branch that feeds a flop
+# The trace walks back through inverters, buffers and clock gates to a clock
+# mux or to the clk pad. In shift every branch is fed from clk, but the pixel
+# and SPI branches reach their registers through their own muxes and trees.
+proc clock_branch {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return core }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return core }
+    set source [$driver getInst]
+    set name [$source getName]
+    if {[string match *u_pix_in_mux* $name]} { return pixel_in }
+    if {[string match *u_pix_out_mux* $name]} { return pixel_out }
+    if {[string match *u_spi_mux* $name]} { return spi }
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      set iterm [$source findITerm CLK]
+    } elseif {[string match sg13g2_inv* $master] || [string match sg13g2_buf* $master]} {
+      set iterm [$source findITerm A]
+    } else {
+      return core
+    }
+  }
+  return core
+}
+
 # Stitch eight chains by location
 # Each chain starts at the falling-edge flop nearest its pad pix_in_data[i],
 # so the pad's path to the first scan input stays inside the pixel clock and
 # short. The rest are cut into horizontal bands of equal count from the south
 # and run in strips of alternating direction, falling-edge flops first, so
-# every chain shifts one bit per rising edge in test mode. Chain i leaves at
-# pad pix_out_data[i], and no chain ends on a synchronizer's first stage.
+# every chain shifts one bit per rising edge in test mode. Within each group
+# the flops follow their clock branch (pixel input, core, SPI, pixel output),
+# so a chain crosses between branches only a few times and only those links
+# need hold margin in shift. Chain i leaves at pad pix_out_data[i], and no
+# chain ends on a synchronizer's first stage.
 proc stitch_scan_chains {{chain_count 8}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -54,7 +88,8 @@ proc stitch_scan_chains {{chain_count 8}} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCE] eq "NULL" || [string match *slgcp* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [falling_edge $inst]]
+    set branch [lsearch -exact {pixel_in core spi pixel_out} [clock_branch $inst]]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [falling_edge $inst] $branch]
   }
   set total [llength $flops]
   if {$total < 2 * $chain_count} { error "only $total scan flops" }
@@ -95,6 +130,7 @@ proc stitch_scan_chains {{chain_count 8}} {
   if {[dict size $tails] != $chain_count} { error "found [dict size $tails] scan output muxes, expected $chain_count" }
 
   set lengths {}
+  set branch_crossings {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
@@ -104,13 +140,26 @@ proc stitch_scan_chains {{chain_count 8}} {
     set strip_height [expr {60 * $dbu}]
     set keyed {}
     foreach flop $band {
-      lassign $flop inst x y falling
+      lassign $flop inst x y falling branch
       set strip [expr {$y / $strip_height}]
       set along [expr {$strip % 2 ? -$x : $x}]
-      lappend keyed [list [expr {!$falling}] $strip $along $inst]
+      lappend keyed [list [expr {!$falling}] $branch $strip $along $inst]
     }
-    set ordered [concat [list [lindex $heads $chain]] \
-      [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer $keyed]]] { lindex $entry 3 }]]
+    set keyed [lsort -index 3 -integer $keyed]
+    set keyed [lsort -index 2 -integer $keyed]
+    set keyed [lsort -index 1 -integer $keyed]
+    set keyed [lsort -index 0 -integer $keyed]
+    set ordered [concat [list [lindex $heads $chain]] [lmap entry $keyed { lindex $entry 4 }]]
+
+    # Count the links between clock branches
+    set crossings 0
+    set previous_branch [clock_branch [lindex $ordered 0]]
+    foreach inst [lrange $ordered 1 end] {
+      set branch [clock_branch $inst]
+      if {$branch ne $previous_branch} { incr crossings }
+      set previous_branch $branch
+    }
+    lappend branch_crossings $crossings
 
     # Keep a first stage off the chain end
     if {[string match *first_stage* [[lindex $ordered end] getName]]} {
@@ -139,5 +188,6 @@ proc stitch_scan_chains {{chain_count 8}} {
     lappend lengths [llength $ordered]
   }
   puts "stitched $chain_count chains of $lengths flops"
+  puts "links between clock branches per chain: $branch_crossings"
   return $lengths
 }
