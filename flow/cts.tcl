@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] launch.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 step "load the placement"
 load_stage $build_dir/3_place.odb
@@ -21,19 +22,27 @@ align_output_launch
 # Give each falling-edge flop its own clock inverter
 repair_clock_inverters
 
-# Build the trees
-# The kit's fanout limit of 8 binds the clock nets too, so leaves take eight
-# sinks at most. Trunk buffers stand 200 um apart to keep the insertion delay
-# from the pad within budget, and levels are balanced across the clock gates.
-# Clock nets keep the default rule, since a wide rule stops timing repair on
-# this kit (ODB-0445).
-step "clock tree synthesis"
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 200 -balance_levels \
+# Build the core clock tree
+# The tree is the project's own (flow/clock_tree.tcl): a trunk from the south
+# pad to a root over the core, then levels of eight built by bisection, with
+# every clock gate copied for each group of eight of its registers.
+step "build the core clock tree"
+place_clock_muxes
+set root [build_core_clock_tree]
+build_trunk clk_trunk [[[ord::get_db_block] findInst u_pad_clk] findITerm p2c] [[lindex $root 1] findITerm A]
+finish_checks "core clock tree"
+
+# Build the pixel and SPI trees
+# These are small trees of their own behind the clock muxes, so the stock
+# builder serves them. The input branch stays short for the input hold.
+step "build the pixel and SPI clock trees"
+clock_tree_synthesis -clk_nets {u_core.pix_in_clock u_core.pix_out_clock u_core.spi_clock} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
-  -repair_clock_nets -apply_ndr none
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none
 report_cts
+feed_clock_muxes
+finish_checks "clock muxes"
 
 step "legalize the clock buffers"
 detailed_placement
@@ -45,17 +54,31 @@ step "read the constraints with the tree"
 set ::clock_tree_built 1
 read_checked_sdc
 estimate_parasitics -placement
+
+step "balance the core clock tree"
+balance_clock_levels
+detailed_placement
+estimate_parasitics -placement
 report_timing_summary
 
-# Repair transitions, then setup, then hold at both corners
-# Scan enable is freed so that the shift paths inside each clock get hold
-# repair too. Hold keeps a margin for the change from estimated to extracted wires.
-step "repair timing"
+# Repair transitions with the test controls free
+# The resizer leaves nets under case analysis alone, and test_mode and
+# scan_en reach every scan flop, clock gate and pad mux, so they are buffered
+# as trees here.
+step "repair the design"
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Repair setup, then hold at both corners
+# Scan enable is freed so that the shift paths inside each clock get hold
+# repair too. Hold keeps a margin for the change from estimated to extracted
+# wires, and never takes setup from a path that has none to give.
+step "repair timing"
 hold_back_forwarded_outputs
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.08 -allow_setup_violations -max_buffer_percent 30
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.1 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 release_forwarded_outputs
 match_launch_muxes

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] stages.tcl]
 
 step "load the clock tree"
 set ::clock_tree_built 1
-load_stage $build_dir/4_cts.odb
+load_stage $build_dir/4_shift_hold.odb
 set_routing
 bar_cells
 
@@ -25,15 +25,19 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_co
 report_overflow groute_first $build_dir/reports/congestion.rpt
 
 # Repair from the routed wires
-# The same free scan enable as after the tree, so shift hold stays repaired.
+# The same free test controls as after the tree, so shift hold stays repaired
+# and the test nets keep their buffer trees. Hold repair never takes setup
+# from a path that has none to give: delay cells placed on a setup-critical
+# path here cost 2.2 ns of setup in an earlier pass.
 step "repair timing from the routed wires"
 estimate_parasitics -global_routing
 report_timing_summary
 hold_back_forwarded_outputs
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 30
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 release_forwarded_outputs
 

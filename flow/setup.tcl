@@ -49,8 +49,9 @@ proc load_stage {odb} {
 # database for the floorplan check.
 proc set_routing {} {
   set layers Metal2-Metal5
-  set_routing_layers -signal $layers -clock $layers
+  set_routing_layers -signal $layers -clock Metal4-Metal5
   source $::platform_dir/setRC.tcl
+  set_clock_wires
   set block [ord::get_db_block]
   set property [odb::dbStringProperty_find $block routing_layers]
   if {$property eq "NULL"} {
@@ -58,6 +59,14 @@ proc set_routing {} {
   } else {
     $property setValue $layers
   }
+}
+
+# Estimate clock wires on their own layers
+# Clock nets are routed on Metal4 and Metal5 only, so the estimate takes
+# those layers' resistance and capacitance in place of the platform's
+# clock figure, which assumes the lower layers.
+proc set_clock_wires {} {
+  set_wire_rc -clock -layers {Metal4 Metal5}
 }
 
 # Report progress

@@ -61,6 +61,7 @@ foreach error $::flow_errors {
   fail "clock_tree: $error"
 }
 source $platform_dir/setRC.tcl
+set_clock_wires
 if {$spef_file ne ""} {
   step "read parasitics from $spef_file"
   read_spef $spef_file
@@ -97,6 +98,8 @@ proc has_clock {pin name} {
 # Measure the insertion delay at a sink's rising pin
 # A falling-edge register is a rising-edge cell behind an inverter, so its
 # rising pin comes from the source's falling edge, which is taken off.
+# The delay counts from the pad's pin, so the board driver that the
+# constraints put in front of the port is left out.
 proc insertion {pin clock edge} {
   set name [get_name $clock]
   if {![has_clock $pin $name]} {
@@ -104,7 +107,22 @@ proc insertion {pin clock edge} {
     return ""
   }
   set edge_time [expr {[lindex [$clock waveform] [expr {$edge eq "fall"}]] * 1e9}]
-  expr {[get_property $pin arrival_max_rise] - $edge_time}
+  expr {[get_property $pin arrival_max_rise] - $edge_time - [port_arrival $clock $edge]}
+}
+
+# Find a clock's arrival at its pad
+# The constraints' driving cell models the board and shows as the delay from
+# the port to the pad cell's pin, so the tree is timed from that pin.
+proc port_arrival {clock edge} {
+  set port [lindex [get_property $clock sources] 0]
+  set pad_pin [get_pins -quiet u_pad_[get_full_name $port]/pad]
+  if {[llength $pad_pin] != 1} {
+    fail "[get_name $clock]: no pad pin u_pad_[get_full_name $port]/pad"
+    return 0.0
+  }
+  set transition [expr {$edge eq "fall" ? "fall" : "rise"}]
+  set edge_time [expr {[lindex [$clock waveform] [expr {$edge eq "fall"}]] * 1e9}]
+  expr {[get_property $pad_pin arrival_max_$transition] - $edge_time}
 }
 
 # Collect a clock's register sinks by edge
@@ -163,12 +181,15 @@ proc report_worst {figures} {
   }
   $iterator finish
   puts "  path to the worst sink (insertion, pin, cell):"
+  set clock [lindex [get_property $pin clocks] 0]
+  set offset [expr {$edge_time + [port_arrival $clock [expr {$edge_time > 0 ? "fall" : "rise"}]]}]
   set transition rise
-  set lines {}
+  set steps {}
   set previous ""
   foreach step_pin [$path pins] {
     if {[get_property $step_pin is_port]} {
       set cell port
+      set instance ""
     } else {
       set instance [get_cells -of_objects $step_pin]
       set cell [get_property $instance ref_name]
@@ -177,11 +198,44 @@ proc report_worst {figures} {
       }
       set previous $instance
     }
-    lappend lines [format "    %6.3f  %-64s %s" [expr {[get_property $step_pin arrival_max_$transition] - $edge_time}] \
-      [get_full_name $step_pin] $cell]
+    lappend steps [list [expr {[get_property $step_pin arrival_max_$transition] - $offset}] \
+      [get_full_name $step_pin] $cell [expr {$instance eq "" ? "" : [get_full_name $instance]}]]
   }
-  foreach line [lreverse $lines] {
-    puts $line
+  set steps [lreverse $steps]
+  foreach step $steps {
+    puts [format "    %6.3f  %-64s %s" {*}[lrange $step 0 2]]
+  }
+
+  # Share the worst insertion out by tree level
+  # A cell's level takes its own delay and the wire to the next cell.
+  set budget [dict create]
+  set order {}
+  for {set index 1} {$index < [llength $steps]} {incr index} {
+    lassign [lindex $steps $index-1] from_time from_pin from_cell from_instance
+    lassign [lindex $steps $index] to_time to_pin to_cell to_instance
+    set owner [expr {$from_instance eq $to_instance ? $to_instance : $from_instance}]
+    set level [tree_level $owner]
+    if {$level ni $order} { lappend order $level }
+    if {![dict exists $budget $level]} { dict set budget $level 0.0 }
+    dict set budget $level [expr {[dict get $budget $level] + $to_time - $from_time}]
+  }
+  puts "  worst insertion by level:"
+  foreach level $order {
+    puts [format "    %-14s %6.3f ns" $level [dict get $budget $level]]
+  }
+}
+
+# Name the tree level of a clock cell
+proc tree_level {instance} {
+  switch -glob -- $instance {
+    "" { return board }
+    u_pad_* { return pad }
+    clk_trunk* { return trunk }
+    clk_level* { return "upper levels" }
+    clk_branch* - *_gate* - *slgcp* { return "branch or gate" }
+    clk_leaf* - *_driver* { return leaf }
+    *u_pix_*_mux* - *u_spi_mux* { return "clock mux" }
+    default { return other }
   }
 }
 
@@ -228,13 +282,29 @@ if {$buffers == 0} {
   fail "clk: no clock buffers, the tree is not built"
 }
 report_sinks "clk flops" $clock $flops
+
+# Split the flops by whether a clock gate feeds them
+set gated_flops {}
+set free_flops {}
+foreach sink $flops {
+  set path [sta::vertex_worst_arrival_path [lindex [[lindex $sink 0] vertices] 0] max]
+  set gated 0
+  foreach path_pin [$path pins] {
+    if {[get_property $path_pin is_port]} continue
+    if {[get_property [get_cells -of_objects $path_pin] ref_name] eq "sg13g2_slgcp_1"} { set gated 1 }
+  }
+  if {$gated} { lappend gated_flops $sink } else { lappend free_flops $sink }
+}
+report_sinks "clk flops behind a gate" $clock $gated_flops
+report_sinks "clk flops without a gate" $clock $free_flops
 report_sinks "clk clock gates" $clock $gates
 report_sinks "clk SRAMs" $clock $srams
-lassign [report_sinks "clk all sinks" $clock [concat $flops $gates $srams]] low high figures
+# Judge the registers and memories
+# The gate copies are fed one level ahead of the register leaves by design,
+# so their clock pins are reported above and left out of the skew.
+lassign [report_sinks "clk registers and SRAMs" $clock [concat $flops $srams]] low high figures
 
 # Check the targets
-# The constraints' driving cell on the clock port puts about 0.3 ns between
-# the port and the pad pin, and that share stays in the insertion delay.
 if {[llength $figures]} {
   report_worst $figures
   if {$high - $low > $skew_limit} {

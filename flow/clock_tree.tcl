@@ -1,0 +1,372 @@
+# Core clock tree
+
+# Core clock tree in levels
+# Every register of clk sits the same number of cell stages below the root.
+# An ungated register hangs from a leaf buffer, whose parent is a branch
+# buffer. A gated register hangs from the driver buffer of its own copy of the
+# clock gate, and that copy takes the place of the branch buffer, so a gate is
+# fed one level ahead of the register leaves. Each level groups the units of
+# the level below by recursive bisection at the median (at most eight a
+# group, the kit's fanout limit) and puts the group's buffer at its centroid.
+
+set tree_fanout 8
+set leaf_buffer sg13g2_buf_4
+set branch_buffer sg13g2_buf_8
+set upper_buffer sg13g2_buf_16
+set trunk_buffer sg13g2_buf_16
+set leaf_span 120.0
+
+# Split units into a number of groups by recursive bisection
+# A unit is {kind object x y}; the split runs across the longer side of the
+# units' bounding box, so the groups stay compact.
+proc bisect_units {units groups} {
+  if {$groups <= 1 || [llength $units] <= 1} {
+    return [list $units]
+  }
+  set xs [lmap unit $units { lindex $unit 2 }]
+  set ys [lmap unit $units { lindex $unit 3 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set units [lsort -integer -index [expr {$width >= $height ? 2 : 3}] $units]
+  set left_groups [expr {$groups / 2}]
+  set left_count [expr {round(double([llength $units]) * $left_groups / $groups)}]
+  concat [bisect_units [lrange $units 0 $left_count-1] $left_groups] \
+    [bisect_units [lrange $units $left_count end] [expr {$groups - $left_groups}]]
+}
+
+# Group units by eight, splitting further any group wider than a span
+# Sparse registers would otherwise share a leaf with others far away, and
+# that leaf's long wires would land late.
+proc group_units {units {max_span 0}} {
+  set groups [expr {([llength $units] + $::tree_fanout - 1) / $::tree_fanout}]
+  set result {}
+  foreach group [bisect_units $units $groups] {
+    lappend result {*}[narrow_group $group $max_span]
+  }
+  return $result
+}
+
+proc narrow_group {group max_span} {
+  if {$max_span <= 0 || [llength $group] <= 1 || [unit_span $group] <= $max_span} {
+    return [list $group]
+  }
+  set result {}
+  foreach half [bisect_units $group 2] {
+    lappend result {*}[narrow_group $half $max_span]
+  }
+  return $result
+}
+
+# Measure the half perimeter of units' bounding box, in database units
+proc unit_span {units} {
+  set xs [lmap unit $units { lindex $unit 2 }]
+  set ys [lmap unit $units { lindex $unit 3 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc centroid {units} {
+  set count [llength $units]
+  set x [expr {[tcl::mathop::+ 0 {*}[lmap unit $units { lindex $unit 2 }]] / $count}]
+  set y [expr {[tcl::mathop::+ 0 {*}[lmap unit $units { lindex $unit 3 }]] / $count}]
+  list $x $y
+}
+
+# Find the clock input of a unit
+proc unit_input {unit} {
+  lassign $unit kind object
+  if {$kind eq "pin"} { return $object }
+  set master [[$object getMaster] getName]
+  $object findITerm [expr {[string match sg13g2_slgcp* $master] ? "CLK" : "A"}]
+}
+
+# Make a clock net
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Hang a group of units from a new buffer at its centroid
+proc drive_units {units master name} {
+  set block [ord::get_db_block]
+  lassign [centroid $units] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [clock_net ${name}_net]
+  [$buffer findITerm X] connect $net
+  foreach unit $units {
+    set input [unit_input $unit]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+  }
+  list inst $buffer $x $y
+}
+
+# Locate a pin or an instance
+proc pin_unit {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list pin $iterm [expr {int($x)}] [expr {int($y)}]
+}
+
+proc inst_unit {inst} {
+  set box [$inst getBBox]
+  list inst $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Copy a clock gate for one group of its registers
+# The copy shares the gate's clock, enable and test enable, and drives its
+# group through a buffer of its own, since the kit's only scan gate is a
+# drive-1 cell.
+proc split_clock_gate {gate} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [pin_unit $iterm] }
+  }
+  set gate_units {}
+  set index 0
+  foreach group [group_units $loads [expr {round($::leaf_span * [$block getDbUnitsPerMicron])}]] {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+      foreach pin_name {CLK GATE SCE} {
+        [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+      }
+    }
+    lassign [centroid $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set driver [drive_units $group $::leaf_buffer [$gate getName]_driver$index]
+    set net [clock_net [$gate getName]_gated$index]
+    if {[[$copy findITerm GCLK] getNet] ne "NULL"} { [$copy findITerm GCLK] disconnect }
+    [$copy findITerm GCLK] connect $net
+    [[lindex $driver 1] findITerm A] connect $net
+    lappend gate_units [inst_unit $copy]
+    incr index
+  }
+  if {![llength [$output getITerms]]} { odb::dbNet_destroy $output }
+  return $gate_units
+}
+
+# Build the core clock tree below a root point
+proc build_core_clock_tree {} {
+  set block [ord::get_db_block]
+  set pad_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+
+  # Sort the pad net's sinks
+  set register_units {}
+  set gates {}
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      lappend gates $inst
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      flow_error "clock net [$pad_net getName] is already buffered at [$inst getName]"
+    } else {
+      lappend register_units [pin_unit $iterm]
+    }
+  }
+  puts "clk: [llength $register_units] register, macro and mux pins, [llength $gates] clock gates"
+
+  # Leaves and gate copies
+  set leaves {}
+  set index 0
+  set span [expr {round($::leaf_span * [$block getDbUnitsPerMicron])}]
+  foreach group [group_units $register_units $span] {
+    lappend leaves [drive_units $group $::leaf_buffer clk_leaf$index]
+    incr index
+  }
+  set gate_units {}
+  foreach gate $gates {
+    lappend gate_units {*}[split_clock_gate $gate]
+  }
+  puts "clk: [llength $leaves] leaf buffers, [llength $gate_units] clock gate copies"
+
+  # Branch level above the leaves
+  set units {}
+  set index 0
+  foreach group [group_units $leaves] {
+    lappend units [drive_units $group $::branch_buffer clk_branch$index]
+    incr index
+  }
+  lappend units {*}$gate_units
+
+  # Upper levels up to the root
+  set level 1
+  while {[llength $units] > 1} {
+    set next {}
+    set index 0
+    foreach group [group_units $units] {
+      lappend next [drive_units $group $::upper_buffer clk_level${level}_$index]
+      incr index
+    }
+    puts "clk: level $level has [llength $next] buffers"
+    set units $next
+    incr level
+  }
+  return [lindex $units 0]
+}
+
+# Carry a clock along a straight line of buffers
+# Trunk buffers stand at most 450 um apart between the driving pin and the
+# pin at the end, which is moved from the driver's net to the trunk.
+proc build_trunk {name from to} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [pin_unit $from] kind object start_x start_y
+  lassign [pin_unit $to] kind object end_x end_y
+  set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($length / 450.0)))}]
+  set previous [$from getNet]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {($stage + 0.5) / $stages}]
+    set x [expr {int($start_x + $fraction * ($end_x - $start_x))}]
+    set y [expr {int($start_y + $fraction * ($end_y - $start_y))}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] ${name}$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [clock_net ${name}${stage}_net]
+    [$buffer findITerm X] connect $previous
+  }
+  if {[$to getNet] ne "NULL"} { $to disconnect }
+  $to connect $previous
+  puts [format "%s: %d buffers over %.0f um" $name $stages $length]
+}
+
+# Carry a net's loads out to their centroid on a trunk
+proc build_trunk_to_loads {name from} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$from getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $from} { lappend loads $iterm }
+  }
+  lassign [pin_unit $from] kind object start_x start_y
+  lassign [centroid [lmap iterm $loads { pin_unit $iterm }]] end_x end_y
+  set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
+  set stages [expr {int(ceil($length / 450.0))}]
+  set previous $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {($stage + 1.0) / $stages}]
+    set x [expr {int($start_x + $fraction * ($end_x - $start_x))}]
+    set y [expr {int($start_y + $fraction * ($end_y - $start_y))}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] ${name}$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [clock_net ${name}${stage}_net]
+    [$buffer findITerm X] connect $previous
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  puts [format "%s: %d buffers over %.0f um to %d loads" $name $stages $length [llength $loads]]
+}
+
+# Put each clock mux beside the pad of its functional clock
+# The pads' drive is weak, so each mux sits at its pad's core side. This runs
+# before the core tree is built, so that the leaves that feed the muxes in
+# scan shift are grouped at the muxes' real places.
+proc place_clock_muxes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach {mux pad} {u_pix_in_mux u_pad_pix_in_clk u_pix_out_mux u_pad_pix_out_clk u_spi_mux u_pad_spi_sclk} {
+    set cell [$block findInst u_core.u_clock_reset.$mux.u_cell]
+    if {$cell eq "NULL"} { flow_error "clock mux $mux is missing" ; continue }
+    set pad_box [[$block findInst $pad] getBBox]
+    set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+    set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    dict set ::clock_mux_places $mux [list $x $y]
+  }
+}
+
+# Feed the pixel and SPI trees from the muxes
+# The builder moves each mux to the root of its tree, so the muxes go back to
+# their pads and each drives a trunk out to that root. The output branch's
+# mux, beside the east pads, is fed from the west pad by a trunk of its own.
+proc feed_clock_muxes {} {
+  set block [ord::get_db_block]
+  dict for {mux place} $::clock_mux_places {
+    set cell [$block findInst u_core.u_clock_reset.$mux.u_cell]
+    $cell setLocation {*}$place
+    $cell setPlacementStatus PLACED
+    build_trunk_to_loads ${mux}_trunk [$cell findITerm X]
+  }
+  set output_mux [$block findInst u_core.u_clock_reset.u_pix_out_mux.u_cell]
+  build_trunk pix_clk_trunk [[$block findInst u_pad_pix_in_clk] findITerm p2c] [$output_mux findITerm A0]
+}
+
+# Balance the core tree level by level
+# Going down from the root, every buffer of a level is given the size at
+# which its loads' latest arrival comes closest to the latest that the whole
+# level can reach, so the spread of one level is not handed on to the next.
+# Resizing drops the nets' estimated parasitics, so each size is tried on the
+# whole level at once and the wires are estimated again before reading.
+proc load_arrival {cell} {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set latest 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc balance_clock_levels {} {
+  set levels {}
+  for {set level 1} {[llength [get_cells -quiet clk_level${level}_*]]} {incr level} {
+    set levels [linsert $levels 0 [list clk_level${level}_* {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]]
+  }
+  lappend levels [list clk_branch* {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+  lappend levels [list {clk_leaf* *_driver*} {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}]
+  foreach level $levels {
+    lassign $level patterns sizes
+    set cells [get_cells $patterns]
+    set original [lmap cell $cells { get_property $cell ref_name }]
+
+    # Try each size on the whole level
+    foreach size $sizes {
+      foreach cell $cells { replace_cell $cell $size }
+      estimate_parasitics -placement
+      foreach cell $cells { lappend arrivals([get_full_name $cell]) [load_arrival $cell] }
+    }
+
+    # The gate copies share the branch level at their one size
+    set fixed {}
+    if {$patterns eq "clk_branch*"} {
+      set fixed [lmap cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] { load_arrival $cell }]
+    }
+    # Aim at the 95th percentile of what each buffer can reach at its
+    # fastest, so that a few outliers do not slow the whole level.
+    set fastest [lsort -real [concat $fixed [lmap cell $cells { tcl::mathfunc::min {*}$arrivals([get_full_name $cell]) }]]]
+    set target [lindex $fastest [expr {int(0.95 * ([llength $fastest] - 1))}]]
+
+    # Give each buffer the closest size
+    set changed 0
+    foreach cell $cells before $original {
+      set errors [lmap arrival $arrivals([get_full_name $cell]) { expr {abs($arrival - $target)} }]
+      set best [lindex $sizes [lsearch -exact $errors [tcl::mathfunc::min {*}$errors]]]
+      replace_cell $cell $best
+      if {$best ne $before} { incr changed }
+    }
+    estimate_parasitics -placement
+    set spread [concat $fixed [lmap cell $cells { load_arrival $cell }]]
+    puts [format "balance %s: %d of %d resized, target %.3f ns, loads from %.3f to %.3f ns" [join $patterns] $changed [llength $cells] \
+      $target [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+    array unset arrivals
+  }
+}
