@@ -160,6 +160,7 @@ signoff-3 of a clean checkout of 8a1e397.
      - Floorplan and placement runs
      - 53.6% on route-1 in the core pinned before freeze; the 52% outline of
        1900.80 by 2850.12 um is declared at freeze for the next layout
+   * - R13
      - If the pixel clock stops after a sheet, a pair waiting for a later edge
        and the last two lines cannot leave until the next sheet.
      - low
@@ -294,3 +295,86 @@ three accesses per eight cycles on a line buffer, the 16-bit SAD sums and
 histogram halves, the SRAM read with a register at the pins, the pads against
 the die edges, the IR limit of 2% / 1.25 = 1.6%, and the SPI read with one dummy
 byte.
+
+Test clocking change
+====================
+
+Run signoff-3 missed capture by 3.65 ns of setup and 3.92 ns of hold, because
+every flop ran on ``clk`` at 8.696 ns in capture and the inputs could change at
+the capture edge. The plan was changed so that each domain is captured on its
+own clock, with the inputs moving halfway between capture edges, and the
+change was reviewed in the same way before the next layout. The capture and
+output frame simulations ran on the placed netlist of the changed RTL, before
+clock tree synthesis. ``make signoff`` runs both on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 26 18 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - In capture, a pixel input that the tester moves at 50% of the period
+       changes exactly at the falling edge, where the DDR fall flops capture.
+       With the functional hold of 1.0 ns, those flops cannot meet both setup
+       and hold.
+     - high
+     - The limits time ``pix_in_data`` and ``pix_in_valid`` in capture
+       against both edges of ``pix_in_clk`` at 25% of the period. Every other
+       input keeps 50% of its own clock's period.
+     - Sign-off timing, pixel inputs in ``capture`` at both corners
+     - not run yet on a layout of the changed RTL
+   * - T2
+     - The clock muxes now switch on ``scan_en``. Lowering ``scan_en`` 10 ns
+       after a shift edge, while ``clk`` is still high, gives the pixel and
+       SPI branches a falling edge 8 ns early, and the DDR fall flops load an
+       unknown mix of scan and functional data. Raising ``scan_en`` after a
+       capture that ends with ``pix_in_clk`` high does the same. Case analysis
+       hides both from timing.
+     - high
+     - ``scan_en`` changes only while every clock is stopped low, with at
+       least 20 ns on each side, more than the ``scan_en`` tree. Every
+       capture ends with its clock low. The specification gives the
+       procedure.
+     - Capture simulation of the netlist. All eight chains are loaded, one
+       clock (or none) is pulsed, and the chains are unloaded. Every flop of
+       a domain that was not pulsed must unload its loaded bit, and each
+       clock branch must make exactly the edges of its pulses.
+     - passed. With no pulse all 9,178 flops unload their bits. With each
+       clock pulsed twice no held flop changes, while 3,063 core, 94 pixel
+       and 15 SPI flops capture new values. With ``scan_en`` lowered 10 ns
+       after the last shift edge, while ``clk`` is high, every branch makes
+       one edge too many and 197 to 200 falling-edge pixel flops that were
+       not pulsed unload a wrong bit
+   * - T3
+     - Crossings bounded only by the 8.0 ns maximum delay race when two
+       domains are pulsed in one capture window. A fall pointer launched at
+       11.3 ns reaches its synchronizer between 11.3 and 19.3 ns, and the
+       ``clk`` edge lands there at about 12.2 ns.
+     - medium
+     - One domain is pulsed per capture procedure.
+     - The capture procedure in the specification, ``capture`` timing in
+       sign-off
+     - Procedure stated. ``capture`` timing not run yet on a layout of the
+       changed RTL
+   * - T4
+     - Scan never observes the output path behind the test multiplexers: the
+       DDR launch muxes, the delay cells, the forwarded clock and the pads of
+       ``pix_out_data[15:8]``, ``pix_out_valid`` and ``pix_out_clk``. A stuck
+       forwarded clock passes every scan pattern.
+     - medium
+     - The production test ends with a short functional frame at speed,
+       checked at the output pins. The specification says how it is run.
+     - Output frame simulation of the netlist (one frame of 8 lines of 64
+       pairs, ``clk`` at 115 MHz, ``pix_in_clk`` at 50 MHz)
+     - passed, 584 of 584 words and every ``pix_out_clk`` phase 10.0 ns.
+       With ``pix_out_clk`` tied low in a copy of the netlist no word
+       leaves, and with ``pix_out_data[12]`` tied low 154 words differ
+
+The review also found sound that the clock gates' test enable on ``scan_en``
+sits on no muxed branch, and that test mode replaces the SPI frame reset with
+``rst_n``.

@@ -450,7 +450,9 @@ goes through a two-flop synchronizer or a Gray-pointer FIFO.
 The pixel clock is split at its pad into an input branch (west) and an output
 branch (east) through two clock muxes. The branches share no paths, so each is
 balanced on its own, and the input branch stays short for the input hold. A
-third clock mux carries the SPI clock. In test mode each mux selects ``clk``.
+third clock mux carries the SPI clock. The muxes select ``clk`` only in scan
+shift, while ``test_mode`` and ``scan_en`` are both 1. In capture each passes
+its functional clock, so every domain is captured at its own rate.
 Falling-edge flops exist only in the pixel capture and the pixel launch.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test
@@ -590,7 +592,8 @@ Mode         ``test_mode``  ``scan_en``  Clocks timed
 ``func``     0              0            ``clk`` at 8.696 ns, ``pix_in_clk``,
                                          ``pix_out_clk``, ``spi_sclk``
 ``shift``    1              1            ``clk`` at 40 ns
-``capture``  1              0            ``clk`` at 8.696 ns, inputs held by the tester,
+``capture``  1              0            ``clk`` at 8.696 ns, ``pix_in_clk`` at 20 ns and
+                                         ``spi_sclk`` at 40 ns, one pulsed per capture,
                                          no output strobed
 ``bist``     0              0            As ``func``, with BIST_CONTROL.bist_run held at 1
                                          (the flop ``bist_run`` in the register file)
@@ -623,6 +626,86 @@ access next to a ``*_BIST_EN`` change, so the collars hold every ``*_MEN`` and
 datapath reset is released, the initialisation clears the tile state and
 histograms again. How a run is started and read is given in *Langresse-STC
 interface*, section Memory BIST.
+
+Scan test procedure
+===================
+
+Each scan pattern is shifted in, captured in one clock domain and shifted out
+while the next pattern goes in. The pixel and SPI clock muxes follow
+``scan_en``, so you change ``scan_en`` only while every clock is stopped low.
+A change while a clock is high would cut a pulse short or add an edge on those
+branches, and timing does not see it, because ``scan_en`` is a constant in
+every mode.
+
+#. Shift with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 40 ns, as
+   described above. Hold ``pix_in_clk`` and ``spi_sclk`` low while you
+   shift, and ``rst_n`` high for the whole scan test.
+#. Stop ``clk`` low after the last shift cycle. Wait at least 20 ns, lower
+   ``scan_en``, and wait at least 20 ns again.
+#. Pulse one clock of the table below at its own period, with equal high and
+   low times, and end with it low. The other clocks stay low.
+#. Wait at least 20 ns, raise ``scan_en``, wait at least 20 ns, and shift the
+   captured pattern out.
+
+The 20 ns of dead time cover the ``scan_en`` tree, which reached the last scan
+enable 4.3 ns after the pin at the slow corner in the last routed layout, and
+the clock tree insertion delay. Only one domain is pulsed per procedure,
+because the crossings are bounded by their 8.0 ns maximum delay and not by a
+clock relation. With two domains pulsed, a word could be launched and captured
+across a crossing within one capture window.
+
+While a domain is pulsed, you change an input only halfway between the capture
+edges of its own clock, and you strobe no output. The pixel bus is captured on
+both edges of ``pix_in_clk`` (the falling-edge flops are rising-edge flops
+behind a clock inverter), so it moves a quarter period after each edge. Set
+the inputs of the pulsed domain before its first edge, and hold every other
+input at its value from the shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Pulsed clock
+     - Period
+     - Flops captured
+     - Inputs that may change
+   * - ``clk``
+     - 8.696 ns
+     - Core, memory pin registers and BIST, about 8,200 flops
+     - None
+   * - ``pix_in_clk``
+     - 20 ns
+     - Pixel input and output sides, about 880 flops, on both edges
+     - ``pix_in_data[15:0]`` and ``pix_in_valid``, 5 ns after each edge
+   * - ``spi_sclk``
+     - 40 ns
+     - SPI target, 65 flops
+     - ``spi_mosi`` and ``spi_cs_n``, 20 ns after each rising edge
+
+Production test
+===============
+
+Scan does not observe the output path behind the test multiplexers. The DDR
+launch muxes, the output delay cells, the forwarded clock's register and the
+pads of ``pix_out_data[15:8]``, ``pix_out_valid`` and ``pix_out_clk`` carry no
+chain, so a stuck forwarded clock would pass every scan pattern. The
+production test therefore ends with one short functional frame at speed,
+checked at the output pins.
+
+#. Set ``test_mode`` and ``scan_en`` to 0, run ``clk`` at 115 MHz and
+   ``pix_in_clk`` at 50 MHz, and apply ``rst_n`` as section Resets gives it.
+#. Read ID (0x5C71) and poll STATUS until ready is 1.
+#. Send the first frame of the testbench case ``small``, 8 lines of 64
+   pixel pairs, one word on each edge of ``pix_in_clk`` with the input timing
+   of *Langresse-STC interface*, section Port timing. Keep ``pix_in_clk``
+   running until the last output word has left.
+#. Check that every high and low phase of ``pix_out_clk`` lasts 10 ns, that
+   the 584 words with ``pix_out_valid`` at 1 match the reference model's words
+   in order, and that every word with ``pix_out_valid`` at 0 is 0x0000.
+
+Each word is strobed in the window that the interface guide gives, before the
+edge of ``pix_out_clk`` that follows its launch. The frame takes about 10 us
+from its first input word to its last output word.
 
 Pads
 ====

@@ -21,8 +21,8 @@ fail() {
 }
 
 case "$check" in
-  scan|bist|four_state) ;;
-  *) echo "usage: scripts/netlist_sim.sh scan|bist|four_state [NETLIST] [BUILD_FOLDER] [+plusarg ...]"; echo "FAIL ${check:-netlist_sim}"; exit 1 ;;
+  scan|bist|four_state|capture|output_frame) ;;
+  *) echo "usage: scripts/netlist_sim.sh scan|bist|four_state|capture|output_frame [NETLIST] [BUILD_FOLDER] [+plusarg ...]"; echo "FAIL ${check:-netlist_sim}"; exit 1 ;;
 esac
 cd "$root"
 start=$SECONDS
@@ -82,6 +82,8 @@ case "$check" in
   scan) bench=tb/netlist/scan_shift_tb.sv; top=scan_shift_tb; limit=3600 ;;
   bist) bench=tb/netlist/bist_tb.sv; top=bist_tb; limit=1800 ;;
   four_state) bench=tb/netlist/four_state_tb.sv; top=four_state_tb; limit=600 ;;
+  capture) bench=tb/netlist/capture_tb.sv; top=capture_tb; limit=1800 ;;
+  output_frame) bench=tb/netlist/output_frame_tb.sv; top=output_frame_tb; limit=600 ;;
 esac
 echo "$check: compiling $bench"
 iverilog -g2012 -DFUNCTIONAL -I "$root/tb/netlist" -s $top -o "$build/$check.vvp" "$bench" "$netlist" "${models[@]}" > "$build/$check.compile.log" 2>&1
@@ -109,6 +111,24 @@ simulate() {
   echo "$name: passed in $((SECONDS - begin)) s"
 }
 
+# Run several simulations, two at a time
+# Each entry is a run name followed by its plusargs. The plusargs given on
+# the command line come first, and failed counts the runs that failed.
+simulate_all() {
+  local pids=()
+  local run words index
+  failed=0
+  for run in "$@"; do
+    read -r -a words <<< "$run"
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
+    simulate "${words[0]}" "${extra[@]}" "${words[@]:1}" &
+    pids+=($!)
+  done
+  for index in "${!pids[@]}"; do
+    wait "${pids[$index]}" || failed=$((failed + 1))
+  done
+}
+
 case "$check" in
   scan)
     # Trace the chains in the netlist
@@ -131,20 +151,9 @@ case "$check" in
       "bist_fault_histogram_back +fault_memory=9 +fault_address=300 +fault_bit=5 +fault_value=0"
       "bist_fault_tile_front +fault_memory=10 +fault_address=63 +fault_bit=62 +fault_value=1"
     )
-    pids=()
-    names=()
+    simulate_all "${runs[@]}"
     for run in "${runs[@]}"; do
-      read -r -a words <<< "$run"
-      while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
-      simulate "${words[0]}" "${extra[@]}" "${words[@]:1}" &
-      pids+=($!)
-      names+=("${words[0]}")
-    done
-    failed=0
-    for index in "${!pids[@]}"; do
-      wait "${pids[$index]}" || failed=$((failed + 1))
-    done
-    for name in "${names[@]}"; do
+      name=${run%% *}
       grep -E "^bist: (bit|memories|BIST_STATUS after the march|irq rose)" "$build/$name.log" | sed "s/^/$name: /"
     done
     [ $failed -eq 0 ] || fail "$failed of ${#runs[@]} runs failed, logs in $build"
@@ -152,6 +161,40 @@ case "$check" in
 
   four_state)
     simulate four_state "${extra[@]}" || fail "see $build/four_state.log"
+    ;;
+
+  capture)
+    # Trace the chains and the clock branch of every flop
+    echo "capture: tracing the chains and their clock branches"
+    python3 scripts/trace_scan_chains.py "$netlist" > "$build/scan_trace.log"
+    [ $? -eq 0 ] || { cat "$build/scan_trace.log"; fail "the chains could not be traced"; }
+    python3 scripts/trace_clock_branches.py "$netlist" "$build/clock_branches.txt" | tee "$build/branch_trace.log"
+    [ ${PIPESTATUS[0]} -eq 0 ] || fail "the clock branches could not be traced"
+    lengths=$(sed -n 's/^lengths //p' "$build/scan_trace.log")
+    [ -n "$lengths" ] && [ "$lengths" = "$(sed -n 's/^lengths //p' "$build/branch_trace.log")" ] \
+      || fail "the chain trace gives lengths '$lengths', the branch trace '$(sed -n 's/^lengths //p' "$build/branch_trace.log")'"
+    read -r -a lengths <<< "$lengths"
+    plusargs="+branches=$build/clock_branches.txt"
+    for chain in "${!lengths[@]}"; do plusargs+=" +length$chain=${lengths[$chain]}"; done
+
+    # Load, capture one domain and unload, once for each tester clock
+    # The run without a pulse shows that load and unload alone keep the pattern.
+    runs=(
+      "capture_none +capture=none +seed=1 $plusargs"
+      "capture_clk +capture=clk +seed=2 $plusargs"
+      "capture_pix_in_clk +capture=pix_in_clk +seed=3 $plusargs"
+      "capture_spi_sclk +capture=spi_sclk +seed=4 $plusargs"
+    )
+    simulate_all "${runs[@]}"
+    for run in "${runs[@]}"; do
+      name=${run%% *}
+      grep -E "^(branch |capture: [0-9]+ held|ERROR)" "$build/$name.log" | sed "s/^/$name: /"
+    done
+    [ $failed -eq 0 ] || fail "$failed of ${#runs[@]} runs failed, logs in $build"
+    ;;
+
+  output_frame)
+    simulate output_frame "${extra[@]}" +case=tests/cases/small +frames=1 || fail "see $build/output_frame.log"
     ;;
 esac
 

@@ -38,7 +38,7 @@ grep -q "^SIGNOFF PASS" "$results/signoff.log" || { failed=$((failed + 1)); echo
 run_check ddr_out_proof sby -f tests/formal/ddr_out.sby -d "$results/ddr_out_proof"
 
 # Simulate the final netlist
-for check in scan bist four_state; do
+for check in scan bist four_state capture output_frame; do
   run_check "netlist_$check" scripts/netlist_sim.sh $check "$build/final/6_final.v" "$results/netlist_$check"
 done
 
@@ -51,6 +51,11 @@ done
 
 # Hold the layout to the floorplan and scan targets
 run_check floorplan env ODB="$build/final/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Hold the signal wires to Metal1 to Metal5
+# The command's top layer check counts the port pins, which sit on the bond
+# pads' TopMetal2, so the wires are checked here with the pads set aside.
+run_check routing_layers env ODB="$build/final/6_final.odb" openroad -no_init -exit scripts/check_routing_layers.tcl
 
 # Map the supply drop and current density at 1.25 times the workload power
 run_check power_maps python3 scripts/power_maps.py "$signoff_out/ir" --odb "$build/final/6_final.odb" --out "$results/power_maps"

@@ -203,4 +203,5 @@ def main():
     print("lengths " + " ".join(str(length) for length in lengths))
 
 
-main()
+if __name__ == "__main__":
+    main()
