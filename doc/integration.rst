@@ -98,10 +98,15 @@ Memory BIST
 Scan test
 =========
 
-Set ``test_mode`` to 1. Every flop then runs on ``clk`` and every reset follows
-``rst_n`` directly. Chain i enters at ``pix_in_data[i]`` and leaves at
-``pix_out_data[i]``, for i = 0 to 7. Shift with ``scan_en`` at 1 and ``clk`` at
-25 MHz, and capture with ``scan_en`` at 0 and ``clk`` at up to 115 MHz.
+Set ``test_mode`` to 1. Every reset then follows ``rst_n`` directly. Chain i
+enters at ``pix_in_data[i]`` and leaves at ``pix_out_data[i]``, for i = 0 to 7.
+Shift with ``scan_en`` at 1 and ``clk`` at 25 MHz: every flop then runs on
+``clk``. Capture with ``scan_en`` at 0, when each domain runs on its own clock:
+pulse one of ``clk`` (115 MHz), ``pix_in_clk`` (50 MHz, both edges) or
+``spi_sclk`` (25 MHz) per capture, and change ``scan_en`` only while every clock
+is stopped low. *Langresse-STC specification*, section Scan test procedure,
+gives the timing, and section Production test the functional frame that
+checks the output path.
 
 Hand-off views
 ==============

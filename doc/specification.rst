@@ -608,7 +608,10 @@ test mode the scan outputs are muxed onto ``pix_out_data[7:0]``. Shift runs at
 25 MHz. The falling-edge flops of the pixel capture and launch are placed at the
 head of their chains, ahead of every rising-edge flop, so each chain changes
 edge only once, from falling to rising, and a bit still moves one flop per
-clock cycle. The chain lengths are 1130 and 1131 flops.
+clock cycle. Within each of those groups the flops follow their clock branch
+(pixel input, core, SPI, pixel output), so a chain passes between branches at
+one to three links, and only those links need added hold margin in shift. The
+chain lengths are 1147 and 1148 flops.
 
 Memory BIST runs at 115 MHz on ``clk``. A run asserts the datapath reset at
 once and tests all twelve memories in parallel over a broadcast bus. It runs

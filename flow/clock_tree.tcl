@@ -71,12 +71,15 @@ proc centroid {units} {
   list $x $y
 }
 
-# Find the clock input of a unit
-proc unit_input {unit} {
+# Find the clock inputs of a unit
+# A memory is one unit, so that its functional and BIST clock pins stay on
+# one net.
+proc unit_inputs {unit} {
   lassign $unit kind object
-  if {$kind eq "pin"} { return $object }
+  if {$kind eq "pin"} { return [list $object] }
+  if {$kind eq "pins"} { return $object }
   set master [[$object getMaster] getName]
-  $object findITerm [expr {[string match sg13g2_slgcp* $master] ? "CLK" : "A"}]
+  list [$object findITerm [expr {[string match sg13g2_slgcp* $master] ? "CLK" : "A"}]]
 }
 
 # Make a clock net
@@ -96,9 +99,10 @@ proc drive_units {units master name} {
   set net [clock_net ${name}_net]
   [$buffer findITerm X] connect $net
   foreach unit $units {
-    set input [unit_input $unit]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect $net
+    foreach input [unit_inputs $unit] {
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect $net
+    }
   }
   list inst $buffer $x $y
 }
@@ -130,9 +134,17 @@ proc split_clock_gate {gate} {
   foreach iterm [$output getITerms] {
     if {![$iterm isOutputSignal]} { lappend loads [pin_unit $iterm] }
   }
+  set by_region [dict create]
+  foreach load $loads {
+    dict lappend by_region [region_of [lindex $load 2] [lindex $load 3]] $load
+  }
+  set groups {}
+  dict for {region members} $by_region {
+    lappend groups {*}[group_units $members [expr {round($::leaf_span * [$block getDbUnitsPerMicron])}]]
+  }
   set gate_units {}
   set index 0
-  foreach group [group_units $loads [expr {round($::leaf_span * [$block getDbUnitsPerMicron])}]] {
+  foreach group $groups {
     if {$index == 0} {
       set copy $gate
     } else {
@@ -156,14 +168,55 @@ proc split_clock_gate {gate} {
   return $gate_units
 }
 
+# Split the core into the regions that a clock net can cross freely
+# The line buffers block Metal1 to Metal4 and Metal5 runs east-west, so no
+# clock net may run north-south through the macro column. The regions are
+# the two flanks and the four channels between the macro pairs.
+proc clock_regions {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set column_x0 ""
+  set column_x1 ""
+  foreach channel [find_channels] {
+    lassign $channel name x0 y0 x1 y1
+    dict set ::clock_channels $name [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    set column_x0 [expr {round($x0 * $dbu)}]
+    set column_x1 [expr {round($x1 * $dbu)}]
+  }
+  set ::clock_column [list $column_x0 $column_x1]
+}
+
+proc region_of {x y} {
+  lassign $::clock_column column_x0 column_x1
+  if {$x < $column_x0} { return west }
+  if {$x > $column_x1} { return east }
+  set best ""
+  dict for {name box} $::clock_channels {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Build the core clock tree below a root point
+# Each region gets its own subtree, all of one depth, so that no net of the
+# tree needs a path through the macro column. A root in the west flank feeds
+# the west subtree, each channel from its west mouth, and the east flank
+# through the channel nearest the middle.
 proc build_core_clock_tree {} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set pad_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+  clock_regions
 
   # Sort the pad net's sinks
   set register_units {}
   set gates {}
+  set macro_pins [dict create]
   foreach iterm [$pad_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -172,49 +225,132 @@ proc build_core_clock_tree {} {
       lappend gates $inst
     } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
       flow_error "clock net [$pad_net getName] is already buffered at [$inst getName]"
+    } elseif {[[$inst getMaster] isBlock]} {
+      dict lappend macro_pins [$inst getName] $iterm
     } else {
       lappend register_units [pin_unit $iterm]
     }
   }
-  puts "clk: [llength $register_units] register, macro and mux pins, [llength $gates] clock gates"
-
-  # Leaves and gate copies
-  set leaves {}
-  set index 0
-  set span [expr {round($::leaf_span * [$block getDbUnitsPerMicron])}]
-  foreach group [group_units $register_units $span] {
-    lappend leaves [drive_units $group $::leaf_buffer clk_leaf$index]
-    incr index
+  dict for {name iterms} $macro_pins {
+    lassign [centroid [lmap iterm $iterms { pin_unit $iterm }]] x y
+    lappend register_units [list pins $iterms $x $y]
   }
-  set gate_units {}
+  puts "clk: [llength $register_units] register, mux and memory sinks, [llength $gates] clock gates"
+
+  # Sort sinks and gate copies by region
+  set span [expr {round($::leaf_span * $dbu)}]
+  set regions [concat west east [dict keys $::clock_channels]]
+  foreach region $regions { set sinks($region) {}; set copies($region) {} }
+  foreach unit $register_units {
+    lappend sinks([region_of [lindex $unit 2] [lindex $unit 3]]) $unit
+  }
   foreach gate $gates {
-    lappend gate_units {*}[split_clock_gate $gate]
+    foreach copy [split_clock_gate $gate] {
+      lappend copies([region_of [lindex $copy 2] [lindex $copy 3]]) $copy
+    }
   }
-  puts "clk: [llength $leaves] leaf buffers, [llength $gate_units] clock gate copies"
 
-  # Branch level above the leaves
+  # Build each region's levels
+  set depth 0
+  foreach region $regions {
+    set leaves {}
+    set index 0
+    foreach group [group_units $sinks($region) $span] {
+      lappend leaves [drive_units $group $::leaf_buffer clk_leaf_${region}_$index]
+      incr index
+    }
+    set units {}
+    set index 0
+    foreach group [group_units $leaves] {
+      lappend units [drive_units $group $::branch_buffer clk_branch_${region}_$index]
+      incr index
+    }
+    lappend units {*}$copies($region)
+    set level 1
+    while {[llength $units] > 1} {
+      set next {}
+      set index 0
+      foreach group [group_units $units] {
+        lappend next [drive_units $group $::upper_buffer clk_level${level}_${region}_$index]
+        incr index
+      }
+      set units $next
+      incr level
+    }
+    set top($region) [lindex $units 0]
+    set levels($region) [expr {$level - 1}]
+    set depth [expr {max($depth, $levels($region))}]
+    puts "clk: region $region has [llength $sinks($region)] sinks, [llength $copies($region)] gate copies, [llength $leaves] leaves, $levels($region) levels"
+  }
+
+  # Bring every region to the same depth
+  foreach region $regions {
+    for {set level [expr {$levels($region) + 1}]} {$level <= $depth} {incr level} {
+      set top($region) [drive_units [list $top($region)] $::upper_buffer clk_level${level}_${region}_0]
+    }
+  }
+
+  # Feed the regions from a root in the west flank
+  # The feeds stand at the channels' west mouths, and the east flank is fed
+  # along the channel nearest the middle of the core.
+  lassign $::clock_column column_x0 column_x1
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set feed_x [expr {$column_x0 - round(20 * $dbu)}]
+  set feeds {}
+  set east_channel ""
+  dict for {name box} $::clock_channels {
+    lassign $box x0 y0 x1 y1
+    set centre [expr {($y0 + $y1) / 2}]
+    lappend feeds [drive_at [list $top($name)] $feed_x $centre clk_feed_$name]
+    if {$east_channel eq "" || abs($centre - $middle) < abs($east_centre - $middle)} {
+      set east_channel $name
+      set east_centre $centre
+    }
+  }
+  lappend feeds [drive_at [list $top(east)] $feed_x [expr {$east_centre + round(20 * $dbu)}] clk_feed_east]
+  lappend feeds [drive_at [list $top(west)] [expr {$feed_x - round(40 * $dbu)}] $middle clk_feed_west]
+  set root [drive_at $feeds [expr {$feed_x - round(20 * $dbu)}] $middle clk_root]
+  puts "clk: $depth levels in every region, the east flank fed along $east_channel"
+  return $root
+}
+
+# Hang units from a new buffer at a given place
+proc drive_at {units x y name} {
+  set unit [drive_units $units $::upper_buffer $name]
+  [lindex $unit 1] setLocation $x $y
+  list inst [lindex $unit 1] $x $y
+}
+
+# Build a small tree of levels of eight below a clock net
+# The stock builder rooted the SPI tree in one buffer that drove 16 others,
+# twice the kit's fanout limit, so this clock gets the same bisection levels
+# as the core clock.
+proc build_net_tree {net_name prefix} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { flow_error "clock net $net_name is missing" ; return }
+  set driver ""
   set units {}
-  set index 0
-  foreach group [group_units $leaves] {
-    lappend units [drive_units $group $::branch_buffer clk_branch$index]
-    incr index
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend units [pin_unit $iterm] }
   }
-  lappend units {*}$gate_units
-
-  # Upper levels up to the root
-  set level 1
+  set level 0
   while {[llength $units] > 1} {
     set next {}
     set index 0
     foreach group [group_units $units] {
-      lappend next [drive_units $group $::upper_buffer clk_level${level}_$index]
+      lappend next [drive_units $group [expr {$level ? $::upper_buffer : $::leaf_buffer}] ${prefix}_level${level}_$index]
       incr index
     }
-    puts "clk: level $level has [llength $next] buffers"
     set units $next
     incr level
   }
-  return [lindex $units 0]
+  foreach input [unit_inputs [lindex $units 0]] {
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+  }
+  puts "$net_name: $level levels"
 }
 
 # Carry a clock along a straight line of buffers
@@ -318,31 +454,56 @@ proc feed_clock_muxes {} {
 # Resizing drops the nets' estimated parasitics, so each size is tried on the
 # whole level at once and the wires are estimated again before reading.
 proc load_arrival {cell} {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set latest 0.0
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
+  lindex [load_timing $cell] 0
 }
 
-proc balance_clock_levels {} {
+# Find the latest arrival and slowest edge at a buffer's loads
+proc load_timing {cell} {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set latest 0.0
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  list $latest $slew
+}
+
+# Sizes are kept within an edge rate at the loads, at the slow corner: 0.18 ns
+# at the register leaves and the clock gates, which leaves margin to the
+# 150 ps that clock pins may see at the typical corner.
+proc balance_clock_levels {{parasitics placement}} {
   set levels {}
   for {set level 1} {[llength [get_cells -quiet clk_level${level}_*]]} {incr level} {
-    set levels [linsert $levels 0 [list clk_level${level}_* {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]]
+    set levels [linsert $levels 0 [list clk_level${level}_* {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {$level == 1 ? 0.18 : 0.3}]]]
   }
-  lappend levels [list clk_branch* {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
-  lappend levels [list {clk_leaf* *_driver*} {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}]
+  set levels [linsert $levels 0 [list clk_feed_* {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.3]]
+  lappend levels [list clk_branch* {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.3]
+  lappend levels [list {clk_leaf* *_driver*} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.18]
   foreach level $levels {
-    lassign $level patterns sizes
+    lassign $level patterns sizes slew_limit
     set cells [get_cells $patterns]
     set original [lmap cell $cells { get_property $cell ref_name }]
 
     # Try each size on the whole level
     foreach size $sizes {
       foreach cell $cells { replace_cell $cell $size }
-      estimate_parasitics -placement
-      foreach cell $cells { lappend arrivals([get_full_name $cell]) [load_arrival $cell] }
+      estimate_parasitics -$parasitics
+      foreach cell $cells { lappend timing([get_full_name $cell]) [load_timing $cell] }
+    }
+
+    # Keep the sizes within the edge rate, or the sharpest where none is
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      set allowed {}
+      foreach size $sizes figures $timing($name) {
+        if {[lindex $figures 1] <= $slew_limit} { lappend allowed [list $size [lindex $figures 0]] }
+      }
+      if {![llength $allowed]} {
+        set sharpest [lindex [lsort -real -index 1 $timing($name)] 0]
+        set allowed [list [list [lindex $sizes [lsearch -exact $timing($name) $sharpest]] [lindex $sharpest 0]]]
+      }
+      set choices($name) $allowed
     }
 
     # The gate copies share the branch level at their one size
@@ -350,23 +511,24 @@ proc balance_clock_levels {} {
     if {$patterns eq "clk_branch*"} {
       set fixed [lmap cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] { load_arrival $cell }]
     }
+
     # Aim at the 95th percentile of what each buffer can reach at its
-    # fastest, so that a few outliers do not slow the whole level.
-    set fastest [lsort -real [concat $fixed [lmap cell $cells { tcl::mathfunc::min {*}$arrivals([get_full_name $cell]) }]]]
+    # fastest, so that a few outliers do not slow the whole level
+    set fastest [lsort -real [concat $fixed [lmap cell $cells { tcl::mathfunc::min {*}[lmap choice $choices([get_full_name $cell]) { lindex $choice 1 }] }]]]
     set target [lindex $fastest [expr {int(0.95 * ([llength $fastest] - 1))}]]
 
-    # Give each buffer the closest size
+    # Give each buffer the closest allowed size
     set changed 0
     foreach cell $cells before $original {
-      set errors [lmap arrival $arrivals([get_full_name $cell]) { expr {abs($arrival - $target)} }]
-      set best [lindex $sizes [lsearch -exact $errors [tcl::mathfunc::min {*}$errors]]]
+      set best [lindex [lsort -real -index 1 [lmap choice $choices([get_full_name $cell]) { list [lindex $choice 0] [expr {abs([lindex $choice 1] - $target)}] }]] 0 0]
       replace_cell $cell $best
       if {$best ne $before} { incr changed }
     }
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set spread [concat $fixed [lmap cell $cells { load_arrival $cell }]]
     puts [format "balance %s: %d of %d resized, target %.3f ns, loads from %.3f to %.3f ns" [join $patterns] $changed [llength $cells] \
       $target [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
-    array unset arrivals
+    array unset timing
+    array unset choices
   }
 }

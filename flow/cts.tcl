@@ -34,9 +34,10 @@ finish_checks "core clock tree"
 
 # Build the pixel and SPI trees
 # These are small trees of their own behind the clock muxes, so the stock
-# builder serves them. The input branch stays short for the input hold.
+# builder serves the pixel branches, and the SPI clock gets bisection levels.
 step "build the pixel and SPI clock trees"
-clock_tree_synthesis -clk_nets {u_core.pix_in_clock u_core.pix_out_clock u_core.spi_clock} \
+build_net_tree u_core.spi_clock spi_clock
+clock_tree_synthesis -clk_nets {u_core.pix_in_clock u_core.pix_out_clock} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none

@@ -231,6 +231,7 @@ proc tree_level {instance} {
     "" { return board }
     u_pad_* { return pad }
     clk_trunk* { return trunk }
+    clk_root - clk_feed* { return "root and feeds" }
     clk_level* { return "upper levels" }
     clk_branch* - *_gate* - *slgcp* { return "branch or gate" }
     clk_leaf* - *_driver* { return leaf }
