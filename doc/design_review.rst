@@ -110,9 +110,10 @@ signoff-3 of a clean checkout of 8a1e397.
        tracks, registered at both ends
      - Placement and global route, channel densities from the floorplan
        script
-     - partly: run groute-1 has no congested cell, and route-1 has channel
-       densities of 28.4, 54.6, 57.1 and 28.9%; the rows are not held to
-       their channels and no flank tracks are reserved
+     - partly: at the frozen outline global route has no congested cell
+       (signoff-4, s4b) with channel densities of 20.9, 62.1, 54.8 and
+       19.9%; the rows stay unfenced, for the reasons and the strap tracks
+       given in runs/placement-closure.rst (place-4)
    * - R9
      - Entering or leaving BIST during traffic breaks the macros' rule of no
        access next to a ``*_BIST_EN`` change, and the datapath would resume on
@@ -149,7 +150,8 @@ signoff-3 of a clean checkout of 8a1e397.
      - Sign-off timing, output hold in ``func`` at both corners
      - passed in signoff-1 and signoff-2 (hold +0.839 ns slow, +0.118 ns
        fast); missed by 0.044 ns at fast in signoff-3 on the layout of the
-       current RTL, listed in ``signoff/pending``
+       current RTL, passes in signoff-4, and misses by 0.010 ns at fast in
+       s4b, listed in ``signoff/pending``
    * - R12
      - Cells take about 0.8 mm2, not 0.6, because of 7,000 to 8,000 scan
        flops. The first core size would end near 56% utilization and the SAD
@@ -158,8 +160,8 @@ signoff-3 of a clean checkout of 8a1e397.
      - Core sized at 52% from the placed design after scan, clock tree and
        repair, about 1.77 x 2.65 mm with 270 um channels
      - Floorplan and placement runs
-     - 53.6% on route-1 in the core pinned before freeze; the 52% outline of
-       1900.80 by 2850.12 um is declared at freeze for the next layout
+     - the frozen outline of 1900.80 by 2850.12 um is built by the flow;
+       52.7% routed in signoff-4
    * - R13
      - If the pixel clock stops after a sheet, a pair waiting for a later edge
        and the last two lines cannot leave until the next sheet.
@@ -192,8 +194,9 @@ signoff-3 of a clean checkout of 8a1e397.
      - Input clock branch kept short, delay cells on the data inputs where
        hold needs them, input transition set in the constraints
      - Sign-off timing, input hold in ``func`` at both corners
-     - missed at the slow corner by 0.065 ns (``write_data_fall[8]``); run
-       signoff-1 gives +0.504 ns at fast and setup +1.34 ns
+     - missed at the slow corner by 0.065 ns (``write_data_fall[8]``) in
+       signoff-1 and by 0.248 ns on 14 falling-edge flops in s4b, whose
+       input branch takes about 1.5 ns after the pad (review C6)
    * - R16
      - The SPI input delay had no reference edge. Against a falling launch,
        capture on the next rising edge leaves about 0 ns.
@@ -327,7 +330,9 @@ clock tree synthesis. ``make signoff`` runs both on the final netlist.
        against both edges of ``pix_in_clk`` at 25% of the period. Every other
        input keeps 50% of its own clock's period.
      - Sign-off timing, pixel inputs in ``capture`` at both corners
-     - not run yet on a layout of the changed RTL
+     - run on s4b: no pixel input is among the capture misses at either
+       corner (sign-off's capture reports); capture still misses on the
+       functional paths, listed in ``signoff/pending``
    * - T2
      - The clock muxes now switch on ``scan_en``. Lowering ``scan_en`` 10 ns
        after a shift edge, while ``clk`` is still high, gives the pixel and
@@ -359,8 +364,8 @@ clock tree synthesis. ``make signoff`` runs both on the final netlist.
      - One domain is pulsed per capture procedure.
      - The capture procedure in the specification, ``capture`` timing in
        sign-off
-     - Procedure stated. ``capture`` timing not run yet on a layout of the
-       changed RTL
+     - Procedure stated. ``capture`` timing run on s4b, with the crossings
+       bounded as in ``func``; its misses are the functional paths
    * - T4
      - Scan never observes the output path behind the test multiplexers: the
        DDR launch muxes, the delay cells, the forwarded clock and the pads of
@@ -378,3 +383,100 @@ clock tree synthesis. ``make signoff`` runs both on the final netlist.
 The review also found sound that the clock gates' test enable on ``scan_en``
 sits on no muxed branch, and that test mode replaces the SPI frame reset with
 ``rst_n``.
+
+Designed clock tree
+===================
+
+The core clock tree was rebuilt by the project's own script
+(``flow/clock_tree.tcl``, runs/clock-tree.rst) because the stock builder left
+3.41 ns of skew and 6.59 ns of insertion. One reviewer with no part in the
+tree read the requirements, the specification and the tree's scripts, ran
+single-corner timing and a global route on the saved clock tree database of
+run cts-s4, and tried to break it. The rows give what was found, on the tree
+as it stood then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 26 18 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The tree ignored the macro column. On global-route parasitics the
+       registers and SRAMs showed 1.83 ns of skew and 4.64 ns of insertion
+       at slow (0.50 and 3.01 ns on placement estimates), because
+       north-south clock nets detoured through a flank (one net 4,925 um
+       routed against a 1,885 um half perimeter).
+     - high
+     - A subtree of one depth in each flank and each channel, fed from a
+       root in the west flank along the channels.
+     - ``scripts/clock_report.tcl`` on global-route and extracted
+       parasitics
+     - open. 0.94 ns and 3.58 ns on global-route parasitics after the split
+       (run t6), runs s4b and signoff-4 give the extracted figures
+   * - C2
+     - Most leaf clock wiring is on Metal2 and Metal3 (about 123 mm against
+       26 mm on Metal4 and Metal5), while the estimate takes Metal4 and
+       Metal5 for every clock net.
+     - medium
+     - Balance on routed parasitics, or estimate leaf nets with the lower
+       layers.
+     - Per-layer clock wire length after global route
+     - open
+   * - C3
+     - The stock builder's SPI root drove 16 buffers, twice the fanout limit.
+     - medium
+     - The SPI clock gets the project's bisection levels.
+     - Sign-off electrical check
+     - fixed in the tree of run s4b
+   * - C4
+     - In shift the clock mux inputs hang at leaf level, so pixel-branch
+       registers land a whole branch after the core: port registers spread
+       1.475 ns from their mean, against 1.2 ns.
+     - medium
+     - Tap each mux from an upper level earlier by the branch delay.
+     - Sign-off clocks check in ``shift``
+     - open
+   * - C5
+     - The DDR mux selects of data and forwarded clock hang on different
+       stock leaves (0.24 ns against 0.50 ns at slow), leaving +0.04 ns of
+       output hold at fast.
+     - medium
+     - Drive all 18 selects from matched leaves, or add a delay cell.
+     - Sign-off output hold at fast
+     - open
+   * - C6
+     - The pixel input branch takes 1.57 ns after the pad, against about
+       0.35 ns of budget, because its root sits at the input FIFO's centroid
+       in channel 2. Input hold misses by 0.02 ns on placement estimates and
+       0.22 ns on global-route parasitics.
+     - medium
+     - A short branch of its own for the capture flops at the mux.
+     - Sign-off input hold at both corners
+     - open
+   * - C7
+     - The functional and BIST clock pins of five memories hung on
+       different leaves (44 ps apart on one).
+     - low
+     - Each memory's clock pins form one unit of the tree.
+     - The leaf nets of the memories
+     - fixed in the tree of run s4b
+   * - C8
+     - The specification's clock tree section still described the stock
+       builder.
+     - low
+     - The section is rewritten for the designed tree.
+     - This review
+     - fixed
+
+The review found sound that every tree net drives at most eight loads, that
+each gate copy shares its original's clock, enable and test enable, so
+``scan_en`` opens every copy, with gating slack of at least +1.49 ns setup at
+slow and +0.39 ns hold at fast, that the balance done at slow holds at fast on
+placement estimates, that shift hold after the shift stage and capture are
+clean on placement estimates, and that counting insertion from the pad pin and
+leaving the gate copies out of the skew are fair readings of the target.

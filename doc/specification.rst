@@ -802,13 +802,33 @@ TopMetal1 stripes through stacked vias to their followpins.
 Clock tree and routing
 ======================
 
-Each clock is built from its pad by the tree builder after placement. Leaves
-drive at most eight sinks, because the kit's fanout limit of 8 binds clock
-nets too, and trunk buffers stand about 200 um apart. The clock gates and the
-SRAM clock pins hang on a tree of their own from the same root as the
-registers. The pixel clock's input branch feeds the capture flops at the west
-pads and the input FIFO, and its output branch feeds the output FIFO and the
-launch at the east pads.
+The core clock tree is built by the project's script after placement. A trunk
+of strong buffers, at most 450 um apart, carries ``clk`` from the south pad to
+a root in the west flank. The macro column blocks Metal1 to Metal4 and Metal5
+runs east-west, so no clock net may cross the column north-south. Each flank
+and each of the four channels therefore gets its own subtree, and the root
+feeds the west flank directly, each channel from its west mouth and the east
+flank along channel 1. Every subtree has the same number of levels. A level
+groups at most eight units of the level below by bisection at the median,
+because the kit's fanout limit of 8 binds clock nets too, and its buffer
+stands at the group's centroid. A leaf group is at most 120 um across.
+
+Each clock gate is copied for every group of its registers, and each copy
+drives its group through a buffer of its own, because the kit's only scan
+clock gate is a drive-1 cell. The copies are fed at the branch level, one
+level ahead of the register leaves, so a gated register passes as many stages
+as an ungated one. The functional and BIST clock pins of a memory form one
+sink. After the tree is built the levels are resized from the root down, so
+that each level's loads see their clock as nearly at once as the sizes allow,
+with no size that gives a clock pin an edge slower than 0.18 ns at slow.
+
+Clock nets route on Metal4 and Metal5, and the wire estimate takes those
+layers' resistance and capacitance. The pixel and SPI clock muxes stand at
+their pads and drive trunks to their trees. The pixel clock's input branch
+feeds the capture flops at the west pads and the input FIFO, and its output
+branch, behind a trunk across the core, feeds the output FIFO and the launch
+at the east pads. Skew and insertion are measured from the pad cell's pin by
+``scripts/clock_report.tcl`` at both corners.
 
 The output launch of each pixel output is placed in front of its pad before
 the tree is built: the DDR mux, the four delay cells of the data and valid
@@ -821,9 +841,11 @@ that turns the select to the other input. A formal proof of the DDR register
 each edge selects a value loaded half a period before.
 
 After the tree the constraints are read again with propagated clocks, and
-setup and hold are repaired at both corners with a hold margin of 80 ps. Scan
-enable is left free during repair, so the shift paths inside each clock get
-hold repair too. The repair is done again from the global route.
+setup and hold are repaired at both corners with a hold margin of 80 ps, never
+at the cost of setup. Scan enable is left free during repair, so the shift
+paths inside each clock get hold repair too, and a shift-mode pass then
+repairs the few scan links between clock branches. The repair is done again
+from the global route.
 
 Signals route on Metal2 to Metal5. Global routing keeps 65% of Metal2 and 50%
 of Metal3 in reserve, and 15% above, to ease the detailed router on the pin

@@ -185,3 +185,148 @@ front of the worst register takes 1.43 ns, because the builder roots each
 gated subtree in a ``buf_16`` some way from the gate. A small root buffer at
 the gate, and gates fed one level ahead of the register leaves, are the next
 changes to try.
+
+Designed tree (cts-s4)
+----------------------
+
+The stock builder was replaced by the project's own tree for ``clk``
+(``flow/clock_tree.tcl``), on the placement of the frozen outline (RTL with
+the capture clock change). The recorded causes set the structure:
+
+- A trunk of ``buf_16`` cells at most 450 um apart carries the clock from the
+  south pad to the root, about 3.1 mm, since the pad sits at the south-west
+  corner and the root at the sinks' centroid.
+- Below the root, levels of at most eight units are formed by recursive
+  bisection at the median, each group's buffer at its centroid. Leaf groups
+  are also split until their half perimeter is at most 120 um, because a
+  sparse register grouped with others far away landed 0.4 ns late.
+- Every clock gate is copied for each group of its registers (84 gates, 1,018
+  copies) and each copy drives its group through its own buffer, since the
+  kit's only scan gate is a drive-1 cell. The copies are fed at the branch
+  level, one level ahead of the register leaves, so a gated register passes
+  as many stages as an ungated one.
+- The levels are resized top-down. Each size is tried on a whole level at once
+  and the wires are estimated again, because a resized cell loses its nets'
+  estimated parasitics and reads 0.17 ns early until they are rebuilt.
+  Sizes that give an edge slower than 0.18 ns at slow on a register or gate
+  clock pin are not used, which keeps the typical-corner clock-pin slew under
+  150 ps (``buf_1`` and ``buf_2`` leaves had left 4,114 pins over it).
+- The pixel and SPI clock muxes sit at their pads and drive trunks to the
+  roots that the stock builder gives their trees. The builder moves a tree's
+  driver to its root, which had left a 1.5 ns unbuffered wire from the SPI
+  pad to its mux.
+- Clock nets route on Metal4 and Metal5 and the estimate uses those layers'
+  resistance and capacitance, in place of the platform's clock figure of
+  2.49 ohm/um.
+
+``scripts/clock_report.tcl`` now counts insertion from the pad cell's pin, so
+the 0.3 ns of the board driver that the constraints model is left out. It
+judges skew over the registers and SRAM clock pins, and reports the gate
+copies, which are one level ahead by design, on their own line.
+
+Experiments on the same placement (tree only, placement estimates, slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - registers (ns)
+     - skew (ns)
+   * - t1
+     - own tree, trunk every 300 um (10 buffers)
+     - 2.90 to 3.50 (with 0.30 of board driver)
+     - 0.598
+   * - t2
+     - trunk every 450 um (7 buffers), insertion from the pad pin
+     - 2.35 to 2.94
+     - 0.598
+   * - t2b
+     - t2 balanced by sizes read without new estimates
+     - 2.42 to 3.23
+     - 0.811
+   * - t3
+     - leaf span 80 um (1,443 gate copies), balanced on new estimates
+     - 2.47 to 3.07
+     - 0.600
+   * - t4
+     - leaf span 120 um, muxes placed before the tree
+     - 2.61 to 3.21
+     - 0.601
+   * - t5
+     - t4 with the edge-rate bound on sizes
+     - 2.57 to 3.00
+     - 0.437
+
+Worst insertion of t2 by level: pad 0.19 ns, trunk 1.02 ns, upper levels
+1.13 ns, branch 0.26 ns, leaf 0.34 ns.
+
+Two more variants measured the tree on global-route parasitics (the
+``estimate_parasitics -global_routing`` SPEF of a global route of the tree
+stage) and led to the regional tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - skew, slow / fast (ns)
+     - insertion, slow (ns)
+   * - t6
+     - a subtree of one depth in each flank and channel, balanced on
+       placement estimates
+     - 0.944 / 0.715
+     - 3.58
+   * - t7
+     - t6 balanced on global-route parasitics
+     - 1.167 / 0.879
+     - 3.73
+
+Balancing on the global route made the spread worse: the sizes cannot reach
+nets whose routed length is several times their half perimeter (``clk_root``
+routed about 4 mm, a third of it on Metal2 and Metal3), so t6's placement
+balance is kept.
+
+Extracted results
+-----------------
+
+Sign-off's extraction of the two routed layouts, read by
+``scripts/clock_report.tcl`` (registers and SRAM clock pins, from the pad
+pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - skew, slow / fast (ns)
+     - insertion, slow / fast (ns)
+     - gated, ungated register skew at slow (ns)
+   * - signoff-3
+     - stock builder
+     - 3.41 / 1.57
+     - 6.59 / 2.97
+     - not split
+   * - signoff-4
+     - first designed tree, one region
+     - 2.134 / 1.408
+     - 5.371 / 2.905
+     - 1.569, 1.851
+   * - s4b
+     - regional tree (commit d145b89)
+     - 1.175 / 0.604
+     - 3.696 / 1.707
+     - 1.026, 0.873
+
+The worst insertion of s4b at slow by level: pad 0.155 ns, trunk 0.688 ns,
+root and feeds 0.796 ns, upper levels 1.244 ns, branch or gate 0.469 ns, leaf
+0.344 ns. The root and the feeds take three times the 0.25 ns of a level
+elsewhere, and the upper levels of the east flank, which holds 2,005 of the
+3,607 sinks and 665 of the 985 gate copies, are long north-south nets.
+
+Clock-pin slew at typical passes sign-off in signoff-4 (the row is removed
+from ``signoff/pending``). Both targets stay open. Next, in order: a feed
+network whose nets are as short as a level's (a buffered spine along the west
+flank in place of one root net that drives six feeds), smaller regions in the
+east flank, the shift taps of the clock muxes (review C4) and a short branch
+for the pixel capture flops (review C6).

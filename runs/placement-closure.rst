@@ -72,3 +72,35 @@ overflow, but clk read -5.58 ns at placement and -10.74 ns at global route,
 because 721 nets run between channels and only 20 of them have a register at
 both ends. That scheme waits for the RTL to register the crossings and
 unpack the own-line stream per buffer, and is not in the committed flow.
+
+Frozen outline (place-4)
+------------------------
+
+From this run on the flow builds the outline frozen at RTL freeze, a core of
+1900.80 by 2850.12 um (3,960 sites by 754 rows) in a die of 2661.12 by
+3613.68 um. The new width moved the east tile-state RAMs off the fixed
+TopMetal1 stripe pattern, so their VSS rail lost its stripe::
+
+   [WARNING PSM-0039] Unconnected instance u_core.u_tile_front/u_sram/u_sram/VSS!
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The stripe offset is now derived from those macros, so one VDD and VSS pair
+crosses each of them. Two more placement steps came in with this run: each
+register that an SRAM read-data pin feeds is moved in front of its pin (768
+registers), and the scan chains run through the clock branches in turn, which
+leaves 1 to 3 links between branches a chain (12 in all).
+
+place-4 places at 48.7% utilization (52.1% after the clock tree and repair),
+with channel densities of 15.6, 49.8, 44.0 and 14.6%, and clk at +0.54 ns on
+placement estimates. Global route of the repaired tree has no congested cell.
+
+The correlator rows stay unfenced. The region scheme of ``place-regions``
+cost 5.6 ns for want of registers on 701 of the 721 nets between channels,
+while the unfenced placement meets clk after the tree (+0.44 ns at slow on
+placement estimates, worst path in the back LMS lane, not in the correlator)
+and routes without overflow, so the RTL change that fencing needs is not
+made. The channel straps that the power grid still lacks run east-west on
+Metal5, the layer that the window nets share with the clock tree: a pair of
+2.2 um straps every 75.6 um, the TopMetal pitch, takes about 6% of the
+channels' Metal5 tracks, inside the 15% that global routing keeps in reserve
+on Metal4 and Metal5.
