@@ -75,6 +75,7 @@
       "+test=correlation",
       "+test=histogram",
       "+test=bist",
+      "+test=bist_fault +passes=16 +sram_fault_step=4 +sram_fault_512x64=3 +sram_fault_512x32=2 +sram_fault_64x64=1",
       "+test=flush",
       "+test=errors"
     ]

@@ -12,12 +12,15 @@ gds = "build/langresse/$final/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/sram_single_port_model.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/sram_two_port_model.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/sram_single_port_model.sv", "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
 
 [[mode]]
 name = "func"
@@ -67,6 +70,13 @@ reason = "Scan flops are swapped in at the floorplan and the chains are stitched
 scheme = "synchroniser"
 from = ["u_core.u_input_fifo.g_double.fall_count[4]", "u_core.u_input_fifo.g_double.fall_gray", "u_core.u_input_fifo.g_double.overflow_toggle", "u_core.u_input_fifo.g_double.read_fall[4]", "u_core.u_input_fifo.g_double.read_fall_gray", "u_core.u_input_fifo.g_double.read_rise[4]", "u_core.u_input_fifo.g_double.read_rise_gray", "u_core.u_input_fifo.g_double.rise_count[4]", "u_core.u_input_fifo.g_double.rise_gray", "u_core.u_output_fifo.g_single.read_count[5]", "u_core.u_output_fifo.g_single.read_gray", "u_core.u_output_fifo.g_single.write_gray", "u_core.u_spi_target.read_toggle", "u_core.u_spi_target.write_toggle"]
 reason = "Gray pointers of the two FIFOs (synthesis shares each pointer's top bit with the binary count), the input overflow toggle and the SPI request toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["pix_out_data"]
+modes = ["capture"]
+reason = "In capture each domain runs on its own clock, and the chain tails of every domain reach the scan outputs on pix_out_data[7:0], which the tester strobes only in shift, where every flop runs on clk"
 
 [[crossing]]
 scheme = "reset"

@@ -113,6 +113,7 @@ module langresse_tb;
   bit stop_request = 1'b0;
   bit filler_on = 1'b0;
   bit pixel_clock_on = 1'b1;
+  bit core_clock_on = 1'b1;
   logic [15:0] last_input_word = 16'h1111;
   longint stim_edges = 0;
   int frame_line_edges [FRAMES_MAX];
@@ -246,7 +247,7 @@ module langresse_tb;
   task automatic run_core_clock();
     forever begin
       #(core_period / 2.0);
-      clk = ~clk;
+      if (core_clock_on) clk = ~clk;
     end
   endtask
 
@@ -1630,7 +1631,9 @@ module langresse_tb;
     end
   endtask
 
-  // Enter test mode while a frame flushes and leave it once the output has drained on clk
+  // Visit capture and shift while a frame flushes with the pixel clock stopped
+  // Every state check here must also hold on the stitched netlist, so no
+  // register is clocked while scan_en is high.
   task automatic visit_test_mode();
     logic [15:0] data;
     logic [15:0] frames;
@@ -1644,34 +1647,96 @@ module langresse_tb;
     classify_input();
     expected_length = 0;
     reset_soc(SOC_STRUCTURE);
+    out_width_expected = 64;
     start_stimulus();
     wait (stim_done);
     wait (out_lines >= 3);
+    @(negedge pix_in_clk);
+    pixel_clock_on = 1'b0;
 
-    // Every flop runs on clk in test mode, so the output FIFO drains while the pins stay low
-    soc_mode = SOC_QUIET;
+    // Ignore the pins while test mode forces them, since the forwarded clock
+    // may have stopped high and the forced level would read as an edge
+    #(OUTPUT_SAMPLE_DELAY + 1.0);
     checking_outputs = 1'b0;
+
+    // Hold capture mode
+    // The clock muxes keep the functional clocks while scan_en is low, so the
+    // output side stays on the stopped pixel clock. The last line of the flush
+    // does not fit in the output FIFO, so the frame must still be open after it.
+    $display("resets: capture mode with the pixel clock stopped");
     test_mode = 1'b1;
     #(1.0);
     check_test_mode_pins(6000.0);
     test_mode = 1'b0;
-    #(2.0 * PIXEL_HALF_PERIOD);
+    #(200.0);
+    expect_register(REG_FRAME_COUNT, frames, 16'hFFFF, "FRAME_COUNT after capture mode with the pixel clock stopped");
+    expect_register(REG_STATUS, STATUS_FLUSHING, STATUS_FLUSHING, "STATUS after capture mode with the pixel clock stopped");
+
+    // Pulse the pixel clock in shift mode with clk stopped
+    // Every clock mux selects the stopped clk while scan_en is high, so no word
+    // may leave for the masked pins. scan_en changes only with every clock low.
+    $display("resets: pixel clock pulsed in shift mode with clk stopped");
+    @(negedge clk);
+    core_clock_on = 1'b0;
+    test_mode = 1'b1;
+    #(20.0);
+    scan_en = 1'b1;
+    #(20.0);
+    pixel_clock_on = 1'b1;
+    check_test_mode_pins(2000.0);
+    @(negedge pix_in_clk);
+    pixel_clock_on = 1'b0;
+    #(20.0);
+    scan_en = 1'b0;
+    #(20.0);
+    test_mode = 1'b0;
+    core_clock_on = 1'b1;
+    #(200.0);
     checking_outputs = 1'b1;
+    expect_register(REG_FRAME_COUNT, frames, 16'hFFFF, "FRAME_COUNT after the pixel clock ran in shift mode");
+
+    // Finish the flush in functional mode
+    // Every word held back must still leave, so the last line arrives whole.
+    pixel_clock_on = 1'b1;
     #(5000.0);
-    if (irq !== 1'b1) fail("irq is low after the frame flushed in test mode");
-    expect_register(REG_FRAME_COUNT, frames + 16'd1, 16'hFFFF, "FRAME_COUNT after the flush in test mode");
+    out_width_expected = 0;
+    soc_mode = SOC_QUIET;
+    if (out_frames != 1 || out_lines != 4)
+      fail($sformatf("%0d output frames and %0d lines after the visits to test mode, expected 1 and 4", out_frames, out_lines));
+    if (irq !== 1'b1) fail("irq is low after the frame flushed");
+    expect_register(REG_FRAME_COUNT, frames + 16'd1, 16'hFFFF, "FRAME_COUNT after the flush");
     spi_write(REG_IRQ_STATUS, 16'hFFFF);
     spi_write(REG_IRQ_MASK, 16'h0000);
     spi_read(REG_STATUS, data);
-    if (data[2:1] !== 2'b00) fail($sformatf("STATUS %h after the flush in test mode", data));
+    if (data[2:1] !== 2'b00) fail($sformatf("STATUS %h after the flush", data));
+  endtask
+
+  // Poll BIST_STATUS until the march is complete
+  task automatic wait_bist_done();
+    logic [15:0] data;
+    real limit;
+    bit seen_running = 1'b0;
+    limit = $realtime + 3000000.0;
+    forever begin
+      spi_read(REG_BIST_STATUS, data);
+      if (data[0] === 1'b1) break;
+      if ($realtime > limit) begin
+        fail($sformatf("BIST_STATUS.complete did not rise within 3000 us (BIST_STATUS %h)", data));
+        break;
+      end
+      spi_read(REG_STATUS, data);
+      if (data[3] === 1'b1) seen_running = 1'b1;
+      if (data[0] !== 1'b0) fail($sformatf("STATUS %h shows ready while BIST runs", data));
+      #(5000.0);
+    end
+    $display("bist: done at %0.1f us", $realtime / 1000.0);
+    if (!seen_running) fail("STATUS never showed BIST running");
   endtask
 
   // Memory BIST started mid-frame
   task automatic test_bist();
     string name;
     logic [15:0] data;
-    real limit;
-    bit seen_running = 1'b0;
     default_cases("bist");
     name = case_names[0];
     load_case(name);
@@ -1686,30 +1751,58 @@ module langresse_tb;
     #(200.0);
     abandon_case();
     datapath_hold = 1'b1;
-    limit = $realtime + 3000000.0;
-    forever begin
-      spi_read(REG_BIST_STATUS, data);
-      if (data[0] === 1'b1 || $realtime > limit) break;
-      spi_read(REG_STATUS, data);
-      if (data[3] === 1'b1) seen_running = 1'b1;
-      if (data[0] !== 1'b0) fail($sformatf("STATUS %h shows ready while BIST runs", data));
-      #(5000.0);
-    end
-    expect_register(REG_BIST_STATUS, 16'h0001, 16'hFFF3, "BIST_STATUS after the march");
-    $display("bist: done at %0.1f us", $realtime / 1000.0);
-    if (!seen_running) fail("STATUS never showed BIST running");
+    wait_bist_done();
+    expect_register(REG_BIST_STATUS, 16'h0001, 16'hFFFF, "BIST_STATUS after the march");
     expect_register(REG_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE, "IRQ_STATUS after BIST");
     datapath_hold = 1'b0;
     spi_write(REG_BIST_CONTROL, 16'h0000);
     wait_ready(100.0);
     check_cleared_tile(16'h0000, "front tile 0 after BIST");
     check_cleared_tile(16'h0100, "back tile 0 after BIST");
-    expect_register(REG_BIST_STATUS, 16'h0001, 16'hFFF3, "BIST_STATUS after the datapath came back");
+    expect_register(REG_BIST_STATUS, 16'h0001, 16'hFFFF, "BIST_STATUS after the datapath came back");
 
     // The march leaves its patterns in the histograms, which the initialisation must clear
     $display("bist: paper white after BIST");
     load_case("white_after_reset");
     play_case("white_after_reset", 1'b0, 1'b0, 1'b1);
+
+    // Run marches while capture mode releases the datapath
+    // In test mode the datapath reset follows rst_n alone, so the line stores
+    // keep working through the march. The collars must still keep every
+    // functional port quiet on the edges around each BIST enable change, which
+    // the SRAM models check. spi_cs_n does not reset the SPI frame logic in test
+    // mode, so BIST is started by the first frame after test mode is entered.
+    // Short lines keep the line stores busy, and each march starts a fraction
+    // of a core cycle later, so that the enable changes meet the line store
+    // accesses at different phases.
+    for (int march = 0; march < 6; march++) begin
+      $display("bist: march %0d with the datapath running in capture mode", march + 1);
+      spi_write(REG_IRQ_STATUS, IRQ_ALL);
+      stim_length = 0;
+      add_idle(20);
+      add_frame(64, 200, 10, 5 + march, -1, -1, 1'b0);
+      classify_input();
+      expected_length = 0;
+      reset_soc(SOC_QUIET);
+      checking_outputs = 1'b0;
+      start_stimulus();
+      #(8000.0 + march * 29.7);
+      test_mode = 1'b1;
+      #(200.0);
+      spi_write(REG_BIST_CONTROL, 16'h0001);
+      check_test_mode_pins(130000.0);
+      test_mode = 1'b0;
+      #(200.0);
+      datapath_hold = 1'b1;
+      stop_stimulus();
+      #(2.0 * PIXEL_HALF_PERIOD);
+      checking_outputs = 1'b1;
+      expect_register(REG_BIST_STATUS, 16'h0001, 16'hFFFF, "BIST_STATUS after a march with the datapath running");
+      expect_register(REG_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE, "IRQ_STATUS after a march with the datapath running");
+      datapath_hold = 1'b0;
+      spi_write(REG_BIST_CONTROL, 16'h0000);
+      wait_ready(100.0);
+    end
     load_case(name);
 
     // Clear the result with rst_n
@@ -1722,6 +1815,49 @@ module langresse_tb;
     $display("bist: traffic resumed");
     filler_on = 1'b0;
     play_case(name, 1'b0, 1'b0, 1'b1);
+  endtask
+
+  // Memory BIST with stuck bits planted in the SRAM models
+  // Each +sram_fault_GEOMETRY=BIT plusarg sticks one read data bit in every
+  // macro of that geometry, so BIST_STATUS must name exactly those memories.
+  // The models move the bit after every run, and +passes=N repeats the march,
+  // so that every compare group must see its own failure.
+  function automatic logic [11:0] planted_failures();
+    logic [11:0] failing = 12'h000;
+    if ($test$plusargs("sram_fault_512x64=")) failing |= 12'h0FF;
+    if ($test$plusargs("sram_fault_512x32=")) failing |= 12'h300;
+    if ($test$plusargs("sram_fault_64x64=")) failing |= 12'hC00;
+    return failing;
+  endfunction
+
+  task automatic test_bist_fault();
+    logic [11:0] failing;
+    logic [15:0] expected_status;
+    int passes = 1;
+    void'($value$plusargs("passes=%d", passes));
+    failing = planted_failures();
+    expected_status = {failing, 2'b00, 1'b1, 1'b1};
+    if (failing == 12'h000) fail("no stuck bit is planted: give +sram_fault_512x64, +sram_fault_512x32 or +sram_fault_64x64");
+    power_on();
+    wait_ready(100.0);
+
+    for (int pass = 0; pass < passes; pass++) begin
+      $display("bist: march %0d of %0d over memories with a stuck bit, failures expected in %h", pass + 1, passes, failing);
+      spi_write(REG_BIST_CONTROL, 16'h0001);
+      datapath_hold = 1'b1;
+      wait_bist_done();
+      expect_register(REG_BIST_STATUS, expected_status, 16'hFFFF, $sformatf("BIST_STATUS after march %0d with stuck bits", pass + 1));
+      expect_register(REG_IRQ_STATUS, IRQ_BIST_DONE, 16'hFFFF, "IRQ_STATUS after BIST with stuck bits");
+      spi_write(REG_IRQ_STATUS, IRQ_BIST_DONE);
+      datapath_hold = 1'b0;
+      spi_write(REG_BIST_CONTROL, 16'h0000);
+      wait_ready(100.0);
+      expect_register(REG_BIST_STATUS, expected_status, 16'hFFFF, "BIST_STATUS after the datapath came back");
+    end
+
+    $display("bist: rst_n clears the failures");
+    pulse_reset(reset_length);
+    expect_register(REG_BIST_STATUS, 16'h0000, 16'hFFFF, "BIST_STATUS after rst_n");
   endtask
 
   // Error handling of the input stream
@@ -1901,6 +2037,7 @@ module langresse_tb;
       "correlation": test_with_tiles("correlation", '{"offsets", "mirrored_tiles"});
       "histogram": test_with_tiles("histogram", '{"tile_columns", "registration", "short_frames"});
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "flush": test_flush();
       "errors": test_errors();
       default: fail({"unknown test ", test_name});
