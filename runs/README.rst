@@ -12,7 +12,8 @@ Generated files: ``signoff.csv`` is written by ``signoff run --record`` in
 ``make signoff``; ``placed.png`` and ``routed.png`` by ``make picture``
 (``scripts/layout_picture.tcl``); ``ir_drop_vdd.png`` and ``current_vss.png``
 by ``scripts/power_maps.py`` from sign-off's supply analysis of run signoff-1
-(signoff-2 gives the same maps). The pictures show the layout of run signoff-3.
+(signoff-2 gives the same maps). ``placed.png`` shows place-4 and ``routed.png``
+the routed layout of run s4b.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,43 @@ by ``scripts/power_maps.py`` from sign-off's supply analysis of run signoff-1
      - LVS 25 of 25; DRC not finished
      - not read
      - signoff.rst
+   * - place-4
+     - ae47ce5
+     - placement at the frozen outline
+     - +0.54 (clk)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 1,035,102
+     - placement-closure.rst
+   * - cts-s4 t1 to t7
+     - ae47ce5
+     - the project's clock tree on place-4, placement and global-route parasitics
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - not read
+     - clock-tree.rst
+   * - signoff-4
+     - ae47ce5
+     - ``make signoff`` in the working checkout (between commits 3732dd4 and d145b89, first designed tree), every check
+     - -0.636 (func and capture)
+     - -23.1 (func, slow)
+     - -0.706 (func, slow); -0.706 (shift, slow)
+     - 0
+     - 0 router markers, 0 antenna; DRC clean, LVS 26 of 26
+     - 1,252,166
+     - signoff.rst, clock-tree.rst
+   * - s4b
+     - ae47ce5
+     - clock tree of d145b89 on place-4, routed; sign-off's parasitics, slack, clocks and electrical only
+     - -0.916 (func, capture, bist)
+     - -1.05 (func, slow)
+     - -0.248 (func, slow); -0.195 (shift, fast)
+     - 0
+     - 0 router markers, 0 antenna
+     - 1,236,153
+     - signoff.rst, clock-tree.rst

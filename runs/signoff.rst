@@ -228,3 +228,84 @@ deck and the project's scripts were still running when these records were
 written, so this run has no verdict here, and ``runs/signoff.csv`` still holds
 the figures of signoff-2.
 
+
+signoff-4 and s4b
+-----------------
+
+signoff-4 is ``make signoff`` in the working checkout after the capture clock
+change (ae47ce5), at the frozen outline, with the first designed clock tree,
+whose subtrees ignored the macro column. s4b routes the same placement with
+the regional tree of commit d145b89 and runs only sign-off's extraction,
+slack, clocks and electrical checks on it (``signoff run ... -D
+final=../s4b/langresse/final --only parasitics,slack,clocks,electrical``), for
+lack of time for a second whole run. Worst figures, sign-off's own lines::
+
+   fail setup/func/slow_1p08V_125C: -0.9159 ns (at least 0), u_core.u_code_parser/stream_line_start$_DFF_PN0_/Q
+        to u_core.u_line_store_back/u_buffer_0/u_sram/A_ADDR[3]; 3 of 21268 endpoints miss, by 1.05 ns in all
+   fail hold/func/slow_1p08V_125C: -0.24812 ns (at least 0), pix_in_data[2] to
+        u_core.u_pix_rx.write_data_fall[2]$_DFF_NN0_/D; 14 of 21219 endpoints miss, by 1.39 ns in all
+   fail port_skew/shift/slow_1p08V_125C/clk: 1.6703 ns (at most 1.2), ... 8 of 8 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-3
+     - signoff-4
+     - s4b
+   * - func setup, slow
+     - -2.187 ns, 125 endpoints
+     - -0.636 ns, 64 endpoints
+     - -0.916 ns, 3 endpoints
+   * - func hold, slow / fast
+     - -0.512 / -0.244 ns
+     - -0.706 / -0.599 ns (scan input of one input FIFO register)
+     - -0.248 / -0.062 ns
+   * - output hold, fast
+     - -0.044 ns
+     - pass
+     - -0.010 ns, 2 outputs
+   * - shift hold
+     - -1.59 ns slow
+     - -0.706 ns slow, 1 endpoint
+     - -0.195 ns fast, 3 endpoints
+   * - capture setup / hold
+     - -3.65 / -3.92 ns
+     - -0.636 / -0.706 ns
+     - -0.916 / -0.143 ns
+   * - clock-pin slew at typical
+     - 447 ps, 166 pins
+     - pass
+     - 184 ps, 2 pins
+   * - port skew, shift, slow
+     - 1.45 ns
+     - 2.92 ns
+     - 1.67 ns
+   * - port skew, capture
+     - 1.46 ns
+     - pass
+     - pass
+   * - slew misses at slow
+     - 1,569
+     - 1,713
+     - 1,714
+   * - SRAM read-data capacitance
+     - 24 pins over 64 fF
+     - pass
+     - pass
+
+In signoff-4 the bench and gate-level runs failed in test=resets, whose test
+mode visit still expected the output to drain on clk, and crossings failed in
+capture, where the chain tails of every domain reach the scan outputs; the
+bench was brought to the new capture clocking and a capture-only crossing
+entry names the scan outputs (a crossings run on the signoff-4 netlist then
+passes 13 of 13).
+
+signoff-4 ended SIGNOFF FAIL with 20 checks passed: DRC (3 of 3, the 844
+markers where a bond pad meets its I/O cell lie inside the kit's black boxes),
+LVS 26 of 26, IR drop, power (116.82 mW), the die-area goal and the grid among
+them. Bench, gate-level simulation, coverage and mutants failed on the same
+test=resets run, and crossings on the capture scan outputs, both mended as
+above; slack and clocks failed as in the table. The project's scripts pass:
+the DDR proof and the scan, BIST, four-state, capture and output-frame
+simulations of the final netlist. Its clock tree report fails (2.13 ns skew).
