@@ -76,20 +76,24 @@ $(BUILD)/pre_eco/signoff/report.json: $(BUILD)/pre_eco/6_final.odb
 	  --out $(BUILD)/pre_eco/signoff 2>&1 | tee $(BUILD)/logs/7_pre_eco_signoff.log
 	ls $(BUILD)/pre_eco/signoff/parasitics/slow_*.spef $(BUILD)/pre_eco/signoff/parasitics/fast_*.spef
 
-$(BUILD)/6_eco_func.odb: $(BUILD)/6_route.odb $(BUILD)/pre_eco/signoff/report.json flow/eco.tcl
-	MODE=func SOURCE_STAGE=6_route TARGET_STAGE=6_eco_func SPEF_DIR=$(BUILD)/pre_eco/signoff/parasitics \
+ECO_SPEF := SPEF_DIR=$(BUILD)/pre_eco/signoff/parasitics
+
+$(BUILD)/6_eco_func.odb: $(BUILD)/6_route.odb $(BUILD)/pre_eco/signoff/report.json flow/eco.tcl flow/stages.tcl
+	MODE=func SOURCE_STAGE=6_route TARGET_STAGE=6_eco_func $(ECO_SPEF) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_func.log
 
 # Hold in the test modes, where the clock muxes join every register to clk
 $(BUILD)/6_eco_shift.odb: $(BUILD)/6_eco_func.odb flow/eco.tcl constraints/shift.sdc
-	MODE=shift SOURCE_STAGE=6_eco_func TARGET_STAGE=6_eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_shift.log
+	MODE=shift SOURCE_STAGE=6_eco_func TARGET_STAGE=6_eco_shift $(ECO_SPEF) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_shift.log
 
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco_shift.odb flow/eco.tcl constraints/capture.sdc
-	MODE=capture ROUTE=1 SOURCE_STAGE=6_eco_shift TARGET_STAGE=6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_capture.log
+	MODE=capture ROUTE=1 SOURCE_STAGE=6_eco_shift TARGET_STAGE=6_eco $(ECO_SPEF) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_capture.log
 
-# The final views come from the detailed route until the ECO routes clean
-$(BUILD)/final/6_final.odb: $(BUILD)/6_route.odb flow/finish.tcl
-	SOURCE_STAGE=6_route FINAL_DIR=final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/8_finish.log
+# The final views come from the ECO's routed database
+$(BUILD)/final/6_final.odb: $(BUILD)/6_eco.odb flow/finish.tcl
+	SOURCE_STAGE=6_eco FINAL_DIR=final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/8_finish.log
 
 # GDS with the kit's seal ring and metal fill
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts

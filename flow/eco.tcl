@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 
 # Choose the round
-# The functional round repairs setup and hold on sign-off's extraction. The
-# shift and capture rounds repair hold in their own mode on estimated wires,
-# since the clock muxes put the pixel and SPI registers on the core clock there.
+# The functional round repairs the electrical rules, the pixel clock's port
+# registers, setup and hold on sign-off's extraction. The shift and capture
+# rounds repair hold in their own mode on the same extraction, since the clock
+# muxes put the pixel and SPI registers on the core clock there.
 set mode $::env(MODE)
 set source_stage $::env(SOURCE_STAGE)
 set target_stage $::env(TARGET_STAGE)
@@ -17,43 +18,52 @@ set ::env(SDC) $project_root/constraints/$mode.sdc
 load_stage $build_dir/$source_stage.odb
 set_routing
 bar_cells
-if {$mode eq "func"} {
-  set spef_dir $::env(SPEF_DIR)
-  foreach corner {slow fast} {
-    set spef($corner) [lindex [glob -nocomplain $spef_dir/${corner}_*.spef] 0]
-    if {$spef($corner) eq "" || ![file readable $spef($corner)]} {
-      flow_error "no $corner parasitics in $spef_dir"
-    }
-  }
-  finish_checks eco
-  read_spef -corner slow $spef(slow)
-  read_spef -corner fast $spef(fast)
-} else {
-  finish_checks eco
-  estimate_parasitics -placement
-}
-report_timing_summary
 
-# Repair setup first and then hold without giving setup away
-# Hold buffers from earlier stages sit on some setup paths, so the remaining
-# hold misses are left where they would cost setup.
-
-# Note every cell's master and place before the repair
+# Note every cell's master and place before any change
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Tie off constant gates ahead of the extraction
+# Synthesis carried constants across module boundaries through gates, and
+# repair_design passes over a constant net however long it is. Each such gate
+# becomes a tie cell, and each tied pin gets its own tie cell beside it. The
+# timer's netlist is rebuilt for the new constants, which drops any parasitics
+# read before, so the extraction is read after this.
+if {$mode eq "func"} {
+  step "tie off constant gates"
+  tie_constant_outputs
+  split_new_ties
+  sta::network_changed_non_sdc
+}
+
+# Read sign-off's extraction of the routed design in every round
+# The placement estimate puts the pixel trees far from their extracted
+# arrivals. Nets that an earlier round changed lose their extracted wires and
+# count only their pins; the new cells stand beside the pins they drive.
+set spef_dir $::env(SPEF_DIR)
+foreach corner {slow fast} {
+  set spef($corner) [lindex [glob -nocomplain $spef_dir/${corner}_*.spef] 0]
+  if {$spef($corner) eq "" || ![file readable $spef($corner)]} {
+    flow_error "no $corner parasitics in $spef_dir"
+  }
+}
+finish_checks eco
+read_spef -corner slow $spef(slow)
+read_spef -corner fast $spef(fast)
+report_timing_summary
+
+# Repair setup first and then hold without giving setup away
+# Hold buffers from earlier stages sit on some setup paths, so the remaining
+# hold misses are left where they would cost setup.
 step "repair hold and setup"
 remove_fillers
 
 # Keep the router's view for the resizer on extracted wires
-# Its buffering moves read the global route. The test rounds work on
-# estimated wires.
+# Its buffering moves read the global route.
 if {$mode eq "func"} {
   global_route -start_incremental
-} else {
-  estimate_parasitics -placement
 }
 
 # Repair transitions with the test controls free
@@ -66,6 +76,25 @@ if {$mode ne "func"} {
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 if {$mode eq "func"} {
+  # Electrical repair on the extracted wires
+  # Macro pin rows get buffers, since repair_design passes over them, and
+  # tree nets with nine pins a twin driver; repair_design then sees the
+  # extracted capacitance that the global-route estimate halved. Nets that
+  # these edits touch lose their extracted wires and count only their pins.
+  step "repair slew and fanout"
+  split_macro_pin_fanout 8
+  split_clock_fanout 8
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+  step "align the pixel capture branch and the slow clock edges"
+  align_capture_branch 0.45 4
+  sharpen_clock_edges 0.2
+  upsize_output_test_muxes sg13g2_mux2_2
+  report_timing_summary
+
+  step "repair setup and hold"
   hold_back_forwarded_outputs
   unset_case_analysis [get_ports scan_en]
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp

@@ -45,3 +45,406 @@ proc repair_routed_antennas {report_prefix route_args} {
     detailed_route {*}$route_args
   }
 }
+
+# List an instance's output pins
+proc output_iterms {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+  }
+  return $outputs
+}
+
+# Replace gates with a constant output by tie cells
+# Synthesis keeps the hierarchy, so a constant that one module drives out
+# passes through gates of the next, and the resizer never repairs a constant
+# net however long it is. The test controls are freed first, so that only
+# the constants of tie cells count.
+proc tie_constant_outputs {} {
+  set block [ord::get_db_block]
+  set ties [dict create 0 {sg13g2_tielo L_LO} 1 {sg13g2_tiehi L_HI}]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set constant {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isCore] || [regexp {^sg13g2_(tie|slgcp|lgcp|dl|sdf|df|antenna|fill|decap)} $master]} continue
+    set outputs [output_iterms $inst]
+    if {[llength $outputs] != 1} continue
+    set net [[lindex $outputs 0] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set pin [sta::find_pin [$inst getName]/[[[lindex $outputs 0] getMTerm] getName]]
+    if {$pin eq "NULL"} {
+      flow_error "no timing pin for [$inst getName]"
+      continue
+    }
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} { lappend constant $inst $net $value }
+  }
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+  # Swap each gate for a tie cell in its place
+  foreach {inst net value} $constant {
+    lassign [dict get $ties $value] master pin
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    odb::dbInst_destroy $inst
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_tie]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    [$tie findITerm $pin] connect $net
+  }
+
+  # Remove tie cells left without loads
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set net [[lindex [output_iterms $inst] 0] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+  }
+
+  # Rebuild the timer's view of the netlist
+  # Once its constants have been found, the timer takes no tie cell added
+  # later as a constant, and the endpoints that those drive then count as
+  # unconstrained.
+  sta::network_changed_non_sdc
+  puts "tied off [expr {[llength $constant] / 3}] constant gates, removed $removed idle tie cells"
+}
+
+# Split fanout along the pin rows of macros
+# The resizer finds these nets over the limit but adds no buffer, because the
+# centre of each group of loads lies on the macro's edge. The macro pins are
+# taken in runs of at most the limit along the edge, and each run gets a
+# buffer 5 um out from its middle pin, past the halo.
+proc split_macro_pin_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set loads 0
+    set macro_loads [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      incr loads
+      if {[[$inst getMaster] isBlock]} { dict lappend macro_loads [$inst getName] $iterm }
+    }
+    if {$loads > $limit && [dict size $macro_loads]} { lappend nets $net $macro_loads }
+  }
+
+  set added 0
+  foreach {net macro_loads} $nets {
+    dict for {name iterms} $macro_loads {
+      if {[llength $iterms] <= 1} continue
+      set box [[$block findInst $name] getBBox]
+      set pins {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list $iterm [expr {int($x)}] [expr {int($y)}]]
+      }
+      set xs [lmap pin $pins { lindex $pin 1 }]
+      set ys [lmap pin $pins { lindex $pin 2 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set pins [lsort -integer -index $axis $pins]
+      set runs [expr {([llength $pins] + $limit - 1) / $limit}]
+      set size [expr {([llength $pins] + $runs - 1) / $runs}]
+      for {set first 0} {$first < [llength $pins]} {incr first $size} {
+        set run [lrange $pins $first [expr {$first + $size - 1}]]
+        lassign [lindex $run [expr {[llength $run] / 2}]] middle pin_x pin_y
+        set gap [expr {round(5.0 * $dbu)}]
+        set width [$buffer_master getWidth]
+        set height [$buffer_master getHeight]
+        set distances [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+        switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+          0 { set x [expr {[$box xMin] - $gap - $width}]; set y [expr {$pin_y - $height / 2}] }
+          1 { set x [expr {[$box xMax] + $gap}]; set y [expr {$pin_y - $height / 2}] }
+          2 { set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMin] - $gap - $height}] }
+          3 { set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMax] + $gap}] }
+        }
+        set index 0
+        while {[$block findInst pin_row_buffer_$index] ne "NULL"} { incr index }
+        set buffer [odb::dbInst_create $block $buffer_master pin_row_buffer_$index]
+        set run_net [odb::dbNet_create $block pin_row_net_$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $run_net
+        foreach pin $run {
+          [lindex $pin 0] disconnect
+          [lindex $pin 0] connect $run_net
+        }
+        incr added
+      }
+    }
+  }
+  puts "split [expr {[llength $nets] / 2}] nets along macro pin rows with $added buffers"
+}
+
+# Clock latency of a register's clock pin at the slow corner, in ns
+# The arrival is taken modulo half of the pixel clock's 20 ns period, since a
+# falling-edge register's pin rises from the clock's falling edge at 10 ns.
+proc clock_pin_latency {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} { return "" }
+  return [expr {fmod($arrival, 10.0)}]
+}
+
+# Delay early pixel capture registers toward their clock's mean
+# Sign-off holds each register on a port path within 0.6 ns of the mean
+# arrival of its clock's registers. The rising-edge capture flops take the
+# pad's fast rising edge and run about 0.75 ns ahead of the mean on extracted
+# wires, while the falling-edge ones sit at it. Each clock net that feeds early
+# capture flops gets a buffer for those flops, and buffers ahead of that one
+# until they lie within the margin of the mean. The new nets count only their
+# pins, which reads a little early, so the chain errs long.
+proc align_capture_branch {margin max_stages} {
+  set patterns {u_core.u_pix_rx.write_data_* u_core.u_pix_rx.write_valid_*}
+  set sum 0.0
+  set count 0
+  set early [dict create]
+  foreach pin [all_registers -clock pix_in_clk -clock_pins] {
+    set latency [clock_pin_latency $pin]
+    if {$latency eq ""} continue
+    set sum [expr {$sum + $latency}]
+    incr count
+  }
+  if {!$count} { flow_error "no register of pix_in_clk has an arrival" ; return }
+  set mean [expr {$sum / $count}]
+  foreach pin [all_registers -clock pix_in_clk -clock_pins] {
+    set name [get_full_name $pin]
+    set port_register 0
+    foreach pattern $patterns {
+      if {[string match $pattern/CLK $name]} { set port_register 1 }
+    }
+    if {!$port_register} continue
+    set latency [clock_pin_latency $pin]
+    if {$latency eq "" || $latency >= $mean - $margin} continue
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  puts [format "capture branch: mean %.3f ns over %d registers, %d nets with early capture flops" $mean $count [dict size $early]]
+  set index 0
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] \
+      -buffer_name capture_align_$index -net_name capture_align_${index}_net
+    set last [pin_driver [lindex $pins 0]]
+    set stages 1
+    while {$stages < $max_stages} {
+      set latency [tcl::mathfunc::min {*}[lmap pin $pins { clock_pin_latency [get_pins $pin] }]]
+      if {$latency >= $mean - $margin} break
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $last/A] \
+        -buffer_name capture_align_${index}_$stages -net_name capture_align_${index}_${stages}_net
+      set last [pin_driver $last/A]
+      incr stages
+    }
+    set latency [tcl::mathfunc::min {*}[lmap pin $pins { clock_pin_latency [get_pins $pin] }]]
+    puts [format "capture branch: %d flops on %s, %d buffers, earliest now %.3f ns" [llength $pins] $net $stages $latency]
+    incr index
+  }
+}
+
+# Upsize the drivers of slow register clock edges
+# The clock slew bound is 150 ps at typical; slow edges run about 1.5 times
+# typical. Each driver of a register clock pin over the bound at slow takes the
+# next drive strength of its kind, once.
+proc sharpen_clock_edges {bound} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $bound} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
+    }
+  }
+  set resized 0
+  dict for {name slew} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv|mux2|slgcp|lgcp))_(\d+)$} $master -> kind size]} {
+      puts "clock edge: $name ($master) drives a slew of $slew ns and has no larger size here"
+      continue
+    }
+    set next ""
+    foreach candidate {2 4 8 16} {
+      if {$candidate > $size && [[ord::get_db] findMaster ${kind}_$candidate] ne "NULL"} { set next ${kind}_$candidate ; break }
+    }
+    if {$next eq ""} { puts "clock edge: $name ($master) is at its largest size" ; continue }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
+    puts "clock edge: $name $master -> $next (slew $slew ns)"
+    incr resized
+  }
+  puts "clock edge: $resized drivers upsized"
+}
+
+# Share a clock net's loads between its buffer and a twin
+# The tree counts a memory as one unit, though it has two clock pins, so a
+# few tree nets drive nine pins. A twin of the driver, fed from the same net,
+# takes the half of the loads on one side of their median; the parent net
+# must have room for one more load.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  set moved_to_siblings 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(clk_|pix_capture_|pix_launch_|capture_align_)} $name]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $limit} continue
+    set input_net [[$inst findITerm A] getNet]
+    set parent_loads 0
+    foreach iterm [$input_net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr parent_loads }
+    }
+    if {$parent_loads >= $limit} {
+      if {[give_loads_to_siblings $inst $loads $limit]} { incr moved_to_siblings }
+      continue
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin]
+    set twin_net [odb::dbNet_create $block ${name}_twin_net]
+    $twin_net setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} { $twin_net setNonDefaultRule [$net getNonDefaultRule] }
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm X] connect $twin_net
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $twin_net
+    }
+    incr split
+  }
+  puts "clock fanout: $split tree nets split with a twin driver, $moved_to_siblings gave loads to siblings"
+}
+
+# Move a full tree net's extra loads to its siblings
+# Where the parent net has no room for a twin, each load over the limit goes
+# to the nearest buffer on the same parent net that has room; it stands at the
+# same level of the tree, so the load's arrival moves little.
+proc give_loads_to_siblings {inst loads limit} {
+  set net [[$inst findITerm X] getNet]
+  set siblings {}
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sibling [$iterm getInst]
+    if {$sibling eq $inst || ![string match sg13g2_buf_* [[$sibling getMaster] getName]]} continue
+    set sibling_net [[$sibling findITerm X] getNet]
+    if {$sibling_net eq "NULL"} continue
+    set count 0
+    foreach load [$sibling_net getITerms] {
+      if {![$load isOutputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr count }
+    }
+    if {$count < $limit} { lappend siblings [list $sibling $sibling_net $count] }
+  }
+  set extra [expr {[llength $loads] - $limit}]
+  set moved 0
+  while {$moved < $extra && [llength $siblings]} {
+    # Take the load and sibling that lie closest together
+    set best ""
+    foreach load $loads {
+      lassign $load iterm x y
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set index 0
+      foreach entry $siblings {
+        lassign [[lindex $entry 0] getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $load $index] }
+        incr index
+      }
+    }
+    if {$best eq ""} break
+    lassign $best distance load index
+    lassign [lindex $siblings $index] sibling sibling_net count
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $sibling_net
+    puts [format "clock fanout: %s gives [[[lindex $load 0] getInst] getName] to %s, %.1f um away" [$inst getName] [$sibling getName] [expr {$distance / 1000.0}]]
+    set loads [lsearch -all -inline -not -exact $loads $load]
+    incr count
+    if {$count >= $limit} {
+      set siblings [lreplace $siblings $index $index]
+    } else {
+      lset siblings $index 2 $count
+    }
+    incr moved
+  }
+  if {$moved < $extra} {
+    puts "clock fanout: [$inst getName] drives [llength $loads] pins and no sibling has room"
+    return 0
+  }
+  return 1
+}
+
+# Give the output test muxes a stronger drive, all alike
+# Each pixel output leaves through a test mux beside its pad, and the mux's
+# smallest size gave the pad input 0.4 to 0.97 ns edges at slow on the routed
+# wires. The clock, valid and data muxes take one cell, so that data stays
+# matched to the forwarded clock at the pads.
+proc upsize_output_test_muxes {master} {
+  set changed 0
+  foreach cell [get_cells {u_core.u_test_control.u_clock_mux u_core.u_test_control.g_data*u_mux u_core.u_test_control.u_valid_mux}] {
+    if {[get_property $cell ref_name] ne $master} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      incr changed
+    }
+  }
+  puts "output test muxes: $changed resized to $master"
+}
+
+# Name the instance that drives a pin's net
+proc pin_driver {pin_name} {
+  set drivers [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"]
+  if {[llength $drivers] != 1} { flow_error "$pin_name has [llength $drivers] drivers" ; return "" }
+  return [get_full_name [get_cells -of_objects [lindex $drivers 0]]]
+}
+
+# Give each pin of a new tie cell a tie cell of its own
+# The tie cells that replace constant gates stand where the gate stood and
+# drive its loads across the die; each load gets its own tie cell at its cell,
+# as the tie split before the clock tree gives every other tied pin.
+proc split_new_ties {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match *_tie [$inst getName]]} continue
+    set master [$inst getMaster]
+    set output [lindex [output_iterms $inst] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= 1} continue
+    foreach iterm [lrange $loads 1 end] {
+      set tie [odb::dbInst_create $block $master [$inst getName]_$added]
+      set tie_net [odb::dbNet_create $block [$inst getName]_${added}_net]
+      lassign [[$iterm getInst] getLocation] x y
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      $iterm disconnect
+      $iterm connect $tie_net
+      incr added
+    }
+  }
+  puts "split new tie nets with $added tie cells"
+}
