@@ -40,8 +40,18 @@ if {$mode eq "func"} {
 
 # Read sign-off's extraction of the routed design in every round
 # The placement estimate puts the pixel trees far from their extracted
-# arrivals. Nets that an earlier round changed lose their extracted wires and
-# count only their pins; the new cells stand beside the pins they drive.
+# arrivals. The estimate is made first, so that the resizer estimates every
+# net that it or an earlier round changes, and the extraction then replaces it
+# on the nets that it holds. The estimate takes 0.22 fF/um for signals and
+# 0.20 fF/um for clocks: the fit to a routed build's extraction gave 0.12 to
+# 0.19 fF/um from Metal2 to Metal5 and 0.17 fF a via, sign-off scales the slow
+# corner by 1.12, and routes run about a tenth longer than their Steiner trees
+# (runs/electrical.rst). With the platform's figures, the first version of
+# this stage sized fanout buffers and the capture delay chain on half of the
+# capacitance that the new wires had once routed.
+set_wire_rc -signal -resistance 2.07e-3 -capacitance 2.2e-4
+set_wire_rc -clock -resistance 6.6e-4 -capacitance 2.0e-4
+estimate_parasitics -placement
 set spef_dir $::env(SPEF_DIR)
 foreach corner {slow fast} {
   set spef($corner) [lindex [glob -nocomplain $spef_dir/${corner}_*.spef] 0]
@@ -56,7 +66,10 @@ report_timing_summary
 
 # Repair setup first and then hold without giving setup away
 # Hold buffers from earlier stages sit on some setup paths, so the remaining
-# hold misses are left where they would cost setup.
+# hold misses are left where they would cost setup. The last round routes
+# every net again, and hold at 0.05 ns of margin came back at -0.06 ns on
+# the new wires, so the margin is 0.08 ns. repair_design keeps 15% from the
+# slew and capacitance limits for the same reason.
 step "repair hold and setup"
 remove_fillers
 
@@ -85,10 +98,11 @@ if {$mode eq "func"} {
   split_macro_pin_fanout 8
   split_clock_fanout 8
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 15
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 
   step "align the pixel capture branch and the slow clock edges"
+  speed_up_pixel_input_mux sg13g2_mux2_2
   align_capture_branch 0.45 4
   sharpen_clock_edges 0.2
   upsize_output_test_muxes sg13g2_mux2_2
@@ -98,14 +112,14 @@ if {$mode eq "func"} {
   hold_back_forwarded_outputs
   unset_case_analysis [get_ports scan_en]
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
   set_case_analysis 0 [get_ports scan_en]
   release_forwarded_outputs
 } else {
   # Keep the pixel inputs out of test-mode repair
   # Delay on them would take the functional input window.
   set_false_path -hold -from [get_ports {pix_in_data[*] pix_in_valid}]
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 }
 
 # Legalize only what changed

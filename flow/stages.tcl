@@ -448,3 +448,19 @@ proc split_new_ties {} {
   }
   puts "split new tie nets with $added tie cells"
 }
+
+# Give the pixel input clock mux a stronger drive
+# In shift the pixel registers hang below this mux, and the chain heads that
+# take scan-in from the pixel data pins landed 1.19 to 1.32 ns after the
+# mean of clk's registers, against 1.2 ns. The smallest mux drove the pixel
+# trunk with 0.36 ns edges at slow. Every pixel input register moves alike,
+# so the pixel clock's own spread stays as it was.
+proc speed_up_pixel_input_mux {master} {
+  set cell [get_cells $::shift_tap_mux_name]
+  set before [get_property $cell ref_name]
+  if {$before ne $master} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+  puts "pixel input mux: $before -> $master"
+}
+set ::shift_tap_mux_name u_core.u_clock_reset.u_pix_in_mux.u_cell
