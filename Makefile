@@ -78,8 +78,13 @@ $(BUILD)/pre_eco/signoff/report.json: $(BUILD)/pre_eco/6_final.odb
 
 ECO_SPEF := SPEF_DIR=$(BUILD)/pre_eco/signoff/parasitics
 
-$(BUILD)/6_eco_func.odb: $(BUILD)/6_route.odb $(BUILD)/pre_eco/signoff/report.json flow/eco.tcl flow/stages.tcl
-	MODE=func SOURCE_STAGE=6_route TARGET_STAGE=6_eco_func $(ECO_SPEF) \
+# Slew, capacitance and fanout on estimated wires
+$(BUILD)/6_eco_electrical.odb: $(BUILD)/6_route.odb flow/eco.tcl flow/stages.tcl constraints/func.sdc
+	MODE=electrical SOURCE_STAGE=6_route TARGET_STAGE=6_eco_electrical \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_electrical.log
+
+$(BUILD)/6_eco_func.odb: $(BUILD)/6_eco_electrical.odb $(BUILD)/pre_eco/signoff/report.json flow/eco.tcl
+	MODE=func SOURCE_STAGE=6_eco_electrical TARGET_STAGE=6_eco_func $(ECO_SPEF) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_func.log
 
 # Hold in the test modes, where the clock muxes join every register to clk

@@ -4,17 +4,19 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 
 # Choose the round
-# The functional round repairs the electrical rules, the pixel clock's port
-# registers, setup and hold on sign-off's extraction. The shift and capture
-# rounds repair hold in their own mode on the same extraction, since the clock
-# muxes put the pixel and SPI registers on the core clock there.
+# The electrical round repairs slew, capacitance and fanout on estimated
+# wires. The functional round then aligns the pixel clock's port registers
+# and repairs setup and hold on sign-off's extraction, and the shift and
+# capture rounds repair hold in their own mode on the same extraction, since
+# the clock muxes put the pixel and SPI registers on the core clock there.
 set mode $::env(MODE)
 set source_stage $::env(SOURCE_STAGE)
 set target_stage $::env(TARGET_STAGE)
+set sdc_mode [expr {$mode eq "electrical" ? "func" : $mode}]
 
 step "load $source_stage for the $mode round"
 set ::clock_tree_built 1
-set ::env(SDC) $project_root/constraints/$mode.sdc
+set ::env(SDC) $project_root/constraints/$sdc_mode.sdc
 load_stage $build_dir/$source_stage.odb
 set_routing
 bar_cells
@@ -25,52 +27,54 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Tie off constant gates ahead of the extraction
-# Synthesis carried constants across module boundaries through gates, and
-# repair_design passes over a constant net however long it is. Each such gate
-# becomes a tie cell, and each tied pin gets its own tie cell beside it. The
-# timer's netlist is rebuilt for the new constants, which drops any parasitics
-# read before, so the extraction is read after this.
-if {$mode eq "func"} {
+if {$mode eq "electrical"} {
+  # Tie off constant gates
+  # Synthesis carried constants across module boundaries through gates, and
+  # repair_design passes over a constant net however long it is. Each such
+  # gate becomes a tie cell, and each tied pin gets its own tie cell beside
+  # it. The timer's netlist is then rebuilt for the new constants.
   step "tie off constant gates"
   tie_constant_outputs
   split_new_ties
   sta::network_changed_non_sdc
-}
 
-# Read sign-off's extraction of the routed design in every round
-# The placement estimate puts the pixel trees far from their extracted
-# arrivals. The estimate is made first, so that the resizer estimates every
-# net that it or an earlier round changes, and the extraction then replaces it
-# on the nets that it holds. The estimate takes 0.22 fF/um for signals and
-# 0.20 fF/um for clocks: the fit to a routed build's extraction gave 0.12 to
-# 0.19 fF/um from Metal2 to Metal5 and 0.17 fF a via, sign-off scales the slow
-# corner by 1.12, and routes run about a tenth longer than their Steiner trees
-# (runs/electrical.rst). With the platform's figures, the first version of
-# this stage sized fanout buffers and the capture delay chain on half of the
-# capacitance that the new wires had once routed.
-set_wire_rc -signal -resistance 2.07e-3 -capacitance 2.2e-4
-set_wire_rc -clock -resistance 6.6e-4 -capacitance 2.0e-4
-estimate_parasitics -placement
-set spef_dir $::env(SPEF_DIR)
-foreach corner {slow fast} {
-  set spef($corner) [lindex [glob -nocomplain $spef_dir/${corner}_*.spef] 0]
-  if {$spef($corner) eq "" || ![file readable $spef($corner)]} {
-    flow_error "no $corner parasitics in $spef_dir"
+  # Estimate every wire at the extracted capacitance per micron
+  # The resizer times the nets that it creates on its own estimate, and it
+  # stops (EST-0104) when that estimate is mixed with an extraction, so this
+  # round reads none. With the extraction alone it had timed its new nets on
+  # their pins, and fanout buffers of the smallest size drove 500 to 1,600 um
+  # once routed (run s6e). The estimate takes 0.22 fF/um: the fit to a
+  # routed build's extraction gave 0.12 to 0.19 fF/um from Metal2 to Metal5
+  # and 0.17 fF a via, sign-off scales the slow corner by 1.12, and routes run
+  # about a tenth longer than their Steiner trees (runs/electrical.rst).
+  set_wire_rc -signal -resistance 2.07e-3 -capacitance 2.2e-4
+  estimate_parasitics -placement
+} else {
+  # Read sign-off's extraction of the routed design
+  # The placement estimate puts the pixel trees far from their extracted
+  # arrivals. Nets that an earlier round changed keep the extracted wires of
+  # the net they came from, and new nets count only their pins; the new
+  # cells stand beside the pins they drive.
+  set spef_dir $::env(SPEF_DIR)
+  foreach corner {slow fast} {
+    set spef($corner) [lindex [glob -nocomplain $spef_dir/${corner}_*.spef] 0]
+    if {$spef($corner) eq "" || ![file readable $spef($corner)]} {
+      flow_error "no $corner parasitics in $spef_dir"
+    }
   }
+  finish_checks eco
+  read_spef -corner slow $spef(slow)
+  read_spef -corner fast $spef(fast)
 }
-finish_checks eco
-read_spef -corner slow $spef(slow)
-read_spef -corner fast $spef(fast)
 report_timing_summary
 
 # Repair setup first and then hold without giving setup away
 # Hold buffers from earlier stages sit on some setup paths, so the remaining
 # hold misses are left where they would cost setup. The last round routes
 # every net again, and hold at 0.05 ns of margin came back at -0.06 ns on
-# the new wires, so the margin is 0.08 ns. repair_design keeps 15% from the
-# slew and capacitance limits for the same reason.
-step "repair hold and setup"
+# the new wires (run s6e), so the margin is 0.08 ns. repair_design keeps 15%
+# from the slew and capacitance limits for the same reason.
+step "repair"
 remove_fillers
 
 # Keep the router's view for the resizer on extracted wires
@@ -79,28 +83,18 @@ if {$mode eq "func"} {
   global_route -start_incremental
 }
 
-# Repair transitions with the test controls free
-# The resizer leaves nets under case analysis alone, and the output launch
-# moved the test muxes away from the test_mode buffers that placement built.
-if {$mode ne "func"} {
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
-  set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
-}
-if {$mode eq "func"} {
-  # Electrical repair on the extracted wires
-  # Macro pin rows get buffers, since repair_design passes over them, and
-  # tree nets with nine pins a twin driver; repair_design then sees the
-  # extracted capacitance that the global-route estimate halved. Nets that
-  # these edits touch lose their extracted wires and count only their pins.
+if {$mode eq "electrical"} {
+  # Split what repair_design passes over, then repair
+  # Macro pin rows get buffers, since the resizer adds none where the loads'
+  # centre lies on the macro's edge, and tree nets with nine pins a twin
+  # driver or a sibling for the extra load.
   step "repair slew and fanout"
   split_macro_pin_fanout 8
   split_clock_fanout 8
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin 15 -cap_margin 15
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-
+} elseif {$mode eq "func"} {
   step "align the pixel capture branch and the slow clock edges"
   speed_up_pixel_input_mux sg13g2_mux2_2
   align_capture_branch 0.45 4
@@ -116,6 +110,14 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   release_forwarded_outputs
 } else {
+  # Repair transitions with the test controls free
+  # The resizer leaves nets under case analysis alone, and the output launch
+  # moved the test muxes away from the test_mode buffers that placement built.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
   # Keep the pixel inputs out of test-mode repair
   # Delay on them would take the functional input window.
   set_false_path -hold -from [get_ports {pix_in_data[*] pix_in_valid}]
