@@ -37,18 +37,6 @@ if {$mode eq "electrical"} {
   tie_constant_outputs
   split_new_ties
   sta::network_changed_non_sdc
-
-  # Estimate every wire at the extracted capacitance per micron
-  # The resizer times the nets that it creates on its own estimate, and it
-  # stops (EST-0104) when that estimate is mixed with an extraction, so this
-  # round reads none. With the extraction alone it had timed its new nets on
-  # their pins, and fanout buffers of the smallest size drove 500 to 1,600 um
-  # once routed (run s6e). The estimate takes 0.22 fF/um: the fit to a
-  # routed build's extraction gave 0.12 to 0.19 fF/um from Metal2 to Metal5
-  # and 0.17 fF a via, sign-off scales the slow corner by 1.12, and routes run
-  # about a tenth longer than their Steiner trees (runs/electrical.rst).
-  set_wire_rc -signal -resistance 2.07e-3 -capacitance 2.2e-4
-  estimate_parasitics -placement
 } else {
   # Read sign-off's extraction of the routed design
   # The placement estimate puts the pixel trees far from their extracted
@@ -91,6 +79,20 @@ if {$mode eq "electrical"} {
   step "repair slew and fanout"
   split_macro_pin_fanout 8
   split_clock_fanout 8
+
+  # Estimate every wire at the extracted capacitance per micron
+  # The resizer times the nets that it creates on its own estimate, and it
+  # stops (EST-0104) when that estimate is mixed with a read extraction or
+  # with nets made since the last estimate, so this round reads none and
+  # estimates after the splits. With the extraction alone it had timed its
+  # new nets on their pins, and fanout buffers of the smallest size drove 500
+  # to 1,600 um once routed (run s6e). The estimate takes 0.22 fF/um: the
+  # fit to a routed build's extraction gave 0.12 to 0.19 fF/um from Metal2 to
+  # Metal5 and 0.17 fF a via, sign-off scales the slow corner by 1.12, and
+  # routes run about a tenth longer than their Steiner trees
+  # (runs/electrical.rst).
+  set_wire_rc -signal -resistance 2.07e-3 -capacitance 2.2e-4
+  estimate_parasitics -placement
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin 15 -cap_margin 15
   set_case_analysis 0 [get_ports {test_mode scan_en}]
