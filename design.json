@@ -77,7 +77,8 @@
       "+test=bist",
       "+test=bist_fault +passes=16 +sram_fault_step=4 +sram_fault_512x64=3 +sram_fault_512x32=2 +sram_fault_64x64=1",
       "+test=flush",
-      "+test=errors"
+      "+test=errors",
+      "+test=production"
     ]
   },
   "spec": "doc/specification.rst",

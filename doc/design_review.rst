@@ -375,10 +375,13 @@ clock tree synthesis. ``make signoff`` runs both on the final netlist.
      - The production test ends with a short functional frame at speed,
        checked at the output pins. The specification says how it is run.
      - Output frame simulation of the netlist (one frame of 8 lines of 64
-       pairs, ``clk`` at 115 MHz, ``pix_in_clk`` at 50 MHz)
+       pairs, ``clk`` at 115 MHz, ``pix_in_clk`` at 50 MHz). Bench run
+       test=production, which shifts two cycles after power-on and then
+       compares ``pix_out_clk`` with ``pix_in_clk`` from its first edge
      - passed, 584 of 584 words and every ``pix_out_clk`` phase 10.0 ns.
        With ``pix_out_clk`` tied low in a copy of the netlist no word
-       leaves, and with ``pix_out_data[12]`` tied low 154 words differ
+       leaves, and with ``pix_out_data[12]`` tied low 154 words differ.
+       The bench run passes on RTL with 8,395 edges compared
 
 The review also found sound that the clock gates' test enable on ``scan_en``
 sits on no muxed branch, and that test mode replaces the SPI frame reset with

@@ -1711,6 +1711,104 @@ module langresse_tb;
     if (data[2:1] !== 2'b00) fail($sformatf("STATUS %h after the flush", data));
   endtask
 
+  // Compare pix_out_clk with pix_in_clk half a phase after every edge
+  bit follow_on = 1'b0;
+  int follow_edges = 0;
+  int follow_errors = 0;
+
+  task automatic run_clock_follower();
+    forever begin
+      @(pix_in_clk);
+      if (!follow_on) continue;
+      #(PIXEL_HALF_PERIOD / 2.0);
+      follow_edges++;
+      if (pix_out_clk !== pix_in_clk) begin
+        follow_errors++;
+        if (follow_errors <= 5)
+          fail($sformatf("pix_out_clk is %b half a phase after edge %0d of pix_in_clk, which is %b", pix_out_clk, follow_edges, pix_in_clk));
+      end
+    end
+  endtask
+
+  // Scan shift from power-on, then the production test's functional frame
+  // The forwarded clock's register has no reset and no chain, so before the
+  // pixel clock first runs only the shift clock has loaded it. Its copy of
+  // pix_in_clk is therefore checked from the very first edge, which a plain
+  // power-on does not define.
+  task automatic test_production();
+    real functional_period;
+    string name;
+    default_cases("small");
+    name = case_names[0];
+    load_case(name);
+    functional_period = core_period;
+
+    // Enter shift with every clock stopped low
+    core_clock_on = 1'b0;
+    pixel_clock_on = 1'b0;
+    manual_input = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(reset_length);
+    rst_n = 1'b1;
+    #(20.0);
+
+    // Shift two cycles only
+    // The SRAM models check the BIST enable rule from their ninth clock edge,
+    // and a longer shift of the stitched netlist moves arbitrary bits through
+    // the collars next to functional accesses.
+    $display("production: two shift cycles at 40 ns after power-on");
+    core_period = 40.0;
+    core_clock_on = 1'b1;
+    fork
+      check_test_mode_pins(80.0);
+      for (int i = 0; i < 2; i++) begin
+        @(posedge clk);
+        #(5.0);
+        pix_in_data[7:0] = 8'($urandom);
+      end
+    join
+    @(negedge clk);
+    core_clock_on = 1'b0;
+    #(20.0);
+    scan_en = 1'b0;
+    #(20.0);
+
+    // Leave test mode with every clock still stopped, where pix_out_clk must stay low like pix_in_clk
+    $display("production: functional mode, pix_out_clk checked from the first pix_in_clk edge");
+    pix_in_data = 16'h0000;
+    pix_in_valid = 1'b0;
+    test_mode = 1'b0;
+    core_period = functional_period;
+    for (int i = 0; i < 8; i++) begin
+      #(PIXEL_HALF_PERIOD / 4.0);
+      if (pix_out_clk !== pix_in_clk) begin
+        fail($sformatf("pix_out_clk is %b after test mode with pix_in_clk stopped at %b", pix_out_clk, pix_in_clk));
+        break;
+      end
+    end
+
+    // Start both functional clocks under rst_n
+    rst_n = 1'b0;
+    #(1.0);
+    core_clock_on = 1'b1;
+    follow_on = 1'b1;
+    pixel_clock_on = 1'b1;
+    manual_input = 1'b0;
+    #(reset_length);
+    rst_n = 1'b1;
+    checking_outputs = 1'b1;
+    #(reset_to_select);
+
+    // Read ID, wait for ready and play the case
+    expect_register(REG_ID, 16'h5C71, 16'hFFFF, "ID after scan shift");
+    wait_ready(100.0);
+    play_case(name, 1'b0, 1'b0, 1'b1);
+    follow_on = 1'b0;
+    $display("production: pix_out_clk followed %0d pix_in_clk edges, %0d differed", follow_edges, follow_errors);
+    if (follow_edges < 1000) fail($sformatf("pix_out_clk was compared at only %0d pix_in_clk edges", follow_edges));
+  endtask
+
   // Poll BIST_STATUS until the march is complete
   task automatic wait_bist_done();
     logic [15:0] data;
@@ -2025,6 +2123,7 @@ module langresse_tb;
       run_output_clock_monitor();
       run_test_mode_tracker();
       run_reset_tracker();
+      run_clock_follower();
       run_watchdog();
     join_none
 
@@ -2040,6 +2139,7 @@ module langresse_tb;
       "bist_fault": test_bist_fault();
       "flush": test_flush();
       "errors": test_errors();
+      "production": test_production();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
