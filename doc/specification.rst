@@ -860,6 +860,17 @@ paths inside each clock get hold repair too, and a shift-mode pass then
 repairs the few scan links between clock branches. The repair is done again
 from the global route.
 
+A timing ECO on the routed database then repairs what the routed wires
+leave, and the final views come from its result. It works in four rounds.
+The first repairs slew, capacitance and fanout on a wire estimate fitted to
+the extraction, after it has turned constant gates into tie cells and cut
+the SRAM pin rows and the tree nets with nine loads. The second reads
+sign-off's extraction of the route and then aligns the pixel capture flops
+with the pixel clock's mean. It also moves each register whose clock edge is
+slow to a nearer leaf of the same level, and repairs setup and then hold with
+80 ps of margin. The shift and capture rounds repair hold in their own
+modes. The last round routes every signal net again from a new global route.
+
 Signals route on Metal2 to Metal5. Global routing keeps 65% of Metal2 and 50%
 of Metal3 in reserve, and 15% above, to ease the detailed router on the pin
 layer. Antennas are repaired with the kit's ``sg13g2_antennanp`` diode after

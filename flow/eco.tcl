@@ -100,6 +100,7 @@ if {$mode eq "electrical"} {
   step "align the pixel capture branch and the slow clock edges"
   speed_up_pixel_input_mux sg13g2_mux2_2
   align_capture_branch 0.45 4
+  move_far_clock_registers 0.2 8
   sharpen_clock_edges 0.2
   upsize_output_test_muxes sg13g2_mux2_2
   report_timing_summary

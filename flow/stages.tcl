@@ -281,6 +281,67 @@ proc sharpen_clock_edges {bound} {
   puts "clock edge: $resized drivers upsized"
 }
 
+# Bring slow register clock edges closer to their drivers
+# The launch branch groups the DDR muxes at the pads with the hold flops,
+# which stand together far from most of the muxes, so a leaf along the pad row
+# can carry one flop at its far end, and that pin's edge broke the clock slew
+# bound (369 ps at typical). Each register clock pin over the bound at slow
+# goes to the sibling leaf nearest to it that has room, where that leaf's
+# driver stands at most half as far away as its own. The rest of a net's slow
+# pins get a buffer of their own at their centroid, one level deeper.
+proc move_far_clock_registers {bound limit} {
+  set moved 0
+  set far [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $bound} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {[$net_iterm isOutputSignal]} { set driver [$net_iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getLocation] dx dy
+    set own_distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    set best ""
+    set best_distance [expr {$own_distance / 2}]
+    foreach entry [sibling_leaves $driver $limit] {
+      lassign $entry sibling sibling_net
+      if {[llength [lsearch -all -glob [lmap load [$sibling_net getITerms] { [[$load getInst] getMaster] getName }] *lgcp*]]} continue
+      lassign [$sibling getLocation] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set best $sibling_net
+        set best_distance $distance
+        set best_name [$sibling getName]
+      }
+    }
+    if {$best eq ""} {
+      dict lappend far [$driver getName] [list [get_full_name $pin] $x $y]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "clock edge: %s (%.3f ns) moves from %s to %s, %.1f um away" [get_full_name $pin] $slew [$driver getName] $best_name [expr {$best_distance / 1000.0}]]
+    incr moved
+  }
+  puts "clock edge: $moved register clock pins moved to nearer leaves"
+
+  # Buffer what stayed, beside its pins
+  set index 0
+  dict for {driver pins} $far {
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2000.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap pin $pins { lindex $pin 0 }]] \
+      -location [list $x $y] -buffer_name clock_edge_$index -net_name clock_edge_${index}_net
+    puts [format "clock edge: %d pins of %s get a buffer at (%.1f, %.1f)" [llength $pins] $driver $x $y]
+    incr index
+  }
+}
+
 # Share a clock net's loads between its buffer and a twin
 # The tree counts a memory as one unit, though it has two clock pins, so a
 # few tree nets drive nine pins. A twin of the driver, fed from the same net,
@@ -336,12 +397,9 @@ proc split_clock_fanout {limit} {
   puts "clock fanout: $split tree nets split with a twin driver, $moved_to_siblings gave loads to siblings"
 }
 
-# Move a full tree net's extra loads to its siblings
-# Where the parent net has no room for a twin, each load over the limit goes
-# to the nearest buffer on the same parent net that has room; it stands at the
-# same level of the tree, so the load's arrival moves little.
-proc give_loads_to_siblings {inst loads limit} {
-  set net [[$inst findITerm X] getNet]
+# List the buffers beside a tree buffer that have room for a load
+# Each entry is the buffer, its output net and its count of loads.
+proc sibling_leaves {inst limit} {
   set siblings {}
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -355,6 +413,16 @@ proc give_loads_to_siblings {inst loads limit} {
     }
     if {$count < $limit} { lappend siblings [list $sibling $sibling_net $count] }
   }
+  return $siblings
+}
+
+# Move a full tree net's extra loads to its siblings
+# Where the parent net has no room for a twin, each load over the limit goes
+# to the nearest buffer on the same parent net that has room; it stands at the
+# same level of the tree, so the load's arrival moves little.
+proc give_loads_to_siblings {inst loads limit} {
+  set net [[$inst findITerm X] getNet]
+  set siblings [sibling_leaves $inst $limit]
   set extra [expr {[llength $loads] - $limit}]
   set moved 0
   while {$moved < $extra && [llength $siblings]} {
