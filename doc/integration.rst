@@ -22,17 +22,15 @@ them.
    * - Run
      - Layout
      - Figures taken from it
-   * - s4b
-     - Placement place-4 at the frozen outline, routed with the current
-       regional clock tree (commit d145b89)
-     - Timing, clock tree and electrical rules
-   * - signoff-4
-     - The same placement, routed with the first designed clock tree, which
-       came before the regional one
-     - DRC, LVS, power and IR drop, netlist simulations
-   * - signoff-1
-     - An older layout (route-1, before the frozen outline)
-     - Only where no later run gives the figure, marked older layout
+   * - eco-3
+     - Placement place-4 at the frozen outline, routed with the banded clock
+       tree and finished by the timing ECO of the current flow (commit
+       417069f)
+     - Timing, clock tree, electrical rules and netlist simulations
+   * - signoff-6
+     - The same layout before the last change to the ECO, built by
+       ``make signoff`` from a clean checkout (commit e3f7537)
+     - DRC, LVS, power and IR drop
 
 Pads
 ====
@@ -473,16 +471,16 @@ The core clock tree is measured from the pin of the ``clk`` pad cell.
      - Run
    * - Skew at slow and fast
      - 0.6 ns
-     - 1.175 ns and 0.604 ns, missed
-     - s4b
+     - 0.565 ns and 0.237 ns, met
+     - eco-3
    * - Insertion delay at slow and fast
      - 3.5 ns
-     - 3.696 ns and 1.707 ns, missed at slow
-     - s4b
+     - 2.867 ns and 1.279 ns, met
+     - eco-3
    * - Clock-pin slew at typical
      - 150 ps
-     - 184 ps on 2 pins of the pixel output synchronizers, missed
-     - s4b
+     - 119.8 ps, met
+     - eco-3
 
 Board timing
 ============
@@ -547,7 +545,7 @@ SoC's hold requirement plus any board skew of the clock over the data must not
 exceed 0 ns. The four delay cells on each data and valid output are about 2.3 ns at
 the slow corner and 1.0 ns at the fast corner, but with on-chip variation the
 output hold slack at fast came out at +0.118 ns in signoff-2, -0.044 ns in
-signoff-3 and -0.010 ns in s4b, so do not count on them.
+signoff-3 and +0.072 ns in eco-3, so do not count on them.
 
 .. list-table::
    :header-rows: 1
@@ -559,46 +557,45 @@ signoff-3 and -0.010 ns in s4b, so do not count on them.
      - Run
    * - Pixel input setup, slow
      - 6.5 ns
-     - Met, no pixel input among the setup misses
-     - s4b
+     - Met, as is setup on every path
+     - eco-3
    * - Pixel input hold, slow
      - 1.0 ns
-     - -0.248 ns on 14 falling-edge capture flops, missed
-     - s4b
+     - +0.102 ns, met
+     - eco-3
    * - Pixel output setup, slow
      - 4.0 ns
-     - Met. +0.750 ns in signoff-1 (older layout).
-     - s4b, signoff-1
+     - +0.954 ns, met
+     - eco-3
    * - Pixel output hold, fast
      - 0 ns
-     - -0.010 ns on ``pix_out_data[10]`` and one more output, missed.
-       Met in signoff-4.
-     - s4b, signoff-4
+     - +0.072 ns, met
+     - eco-3
    * - SPI input hold, fast
      - 0 ns
-     - Met. +0.545 ns in signoff-1 (older layout).
-     - s4b, signoff-1
+     - Met. The one hold miss is inside the core.
+     - eco-3
    * - ``spi_miso`` setup, slow
      - 18 ns
-     - Met. +13.3 ns in signoff-1 (older layout).
-     - s4b, signoff-1
+     - Met, as is setup on every path
+     - eco-3
    * - ``spi_cs_n`` recovery and removal
      - 
-     - Met. Recovery +17.7 ns, removal +1.45 ns at slow and +0.49 ns at fast
-       in signoff-1 (older layout).
-     - s4b, signoff-1
+     - Met. Recovery +1.438 ns at slow (worst of every reset path), removal
+       +0.847 ns at slow and +0.285 ns at fast
+     - eco-3
    * - ``irq`` and ``rst_n`` maximum delay
      - 8.0 ns
      - Met
-     - s4b
+     - eco-3
    * - Pixel inputs in capture, both corners
      - 25% of the period
      - Met
-     - s4b
+     - eco-3
    * - Clock skew at the port registers in shift, slow
      - 1.2 ns
-     - 1.67 ns, missed (2.92 ns in signoff-4)
-     - s4b
+     - 1.112 ns, met
+     - eco-3
 
 Reset and start-up
 ==================
@@ -717,23 +714,24 @@ Test results
      - Run
    * - Scan shift simulation of the final netlist
      - Every chain passes
-     - signoff-4
+     - eco-3
    * - Scan capture simulation of the final netlist, each domain pulsed
      - No flop of a domain that was not pulsed changes
-     - signoff-4
+     - eco-3
    * - BIST simulation of the final netlist
      - BIST_STATUS 0x0001 on good memories, and each planted fault flagged in
        its own memory
-     - signoff-4
+     - eco-3
    * - Functional frame at speed on the final netlist
      - Passes
-     - signoff-4
-   * - Shift hold, fast
-     - -0.195 ns on 3 scan links, missed
-     - s4b
-   * - Capture setup and hold, slow
-     - -0.916 ns on the functional paths and -0.143 ns on 8 endpoints, missed
-     - s4b
+     - eco-3
+   * - Shift hold, slow and fast
+     - +0.270 ns and +0.089 ns, met
+     - eco-3
+   * - Capture setup and hold
+     - Setup +0.356 ns at slow, met. Hold -0.005 ns at fast on the one
+       internal endpoint of the functional mode.
+     - eco-3
 
 Power
 =====
@@ -808,10 +806,11 @@ another.
    * - ``SHA256SUMS``
      - Checksums of every view, for you to check after each copy
 
-The final database comes from the detailed route, because the timing ECO is not
-yet in the sign-off chain. The timing models therefore carry the misses listed
-below. The views are built from the checkout, and the GDS, netlists and SPEF
-are never committed.
+The final database comes from the timing ECO on the routed design. The
+committed LEF, Liberty and SDC views are eco-3's, written from its final
+database with its sign-off extraction, and the timing models carry the
+misses listed below. The views are built from the checkout, and the GDS,
+netlists and SPEF are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -841,39 +840,17 @@ stand in the sign-off pending list (``signoff/pending``) with their causes.
    * - Item
      - Figure
      - Effect on you
-   * - Core setup at 115 MHz
-     - -0.916 ns on 3 endpoints at slow (s4b)
-     - 115 MHz is not yet met at the slow corner. By this slack the core
-       paths would meet a period of about 9.6 ns, still above the pair
-       rate.
-   * - Pixel input hold
-     - -0.248 ns on 14 flops at slow (s4b)
-     - The front end must hold each word about 1.25 ns after the edge,
-       instead of 1.0 ns, until this closes.
    * - Core hold at fast
-     - -0.062 ns on 29 endpoints, input FIFO to code parser (s4b)
-     - Internal, at the fast corner. No board setting avoids it.
-   * - Pixel output hold at fast
-     - -0.010 ns on 2 outputs (s4b)
-     - The 0 ns minimum is missed by 10 ps at fast. Route ``pix_out_clk`` no
-       longer than the data, so that the board adds no skew of the clock
-       over the data.
-   * - Core clock tree
-     - Skew 1.175 ns and insertion 3.696 ns at slow (s4b)
-     - Already counted in the timing figures. No action of yours.
-   * - Scan shift and capture
-     - Shift hold -0.195 ns at fast, port register skew 1.67 ns, capture
-       hold -0.143 ns (s4b)
-     - Some patterns can fail on these links. A slower shift or capture
-       clock does not cure a hold miss.
-   * - Slew and fanout
-     - 1,714 slew misses and 18 fanout misses at slow (s4b)
-     - Internal. Timing on those nets is less certain than the slack shows.
-   * - Mutants
-     - 25 of 30 caught, 26 needed
-     - None at the pins. It concerns the testbench only.
+     - -0.005 ns on 1 endpoint, a line-buffer RAM's data input (eco-3)
+     - Internal, at the fast corner, 5 ps. No board setting avoids it.
+   * - Slew and capacitance
+     - 493 slew misses and 3 capacitance misses at slow (eco-3)
+     - Internal, apart from the bond pads of the outputs, whose edges follow
+       your 10 pF load. Timing on the other nets is less certain than the
+       slack shows.
    * - Whole sign-off of the current layout
-     - s4b ran timing, clock and electrical checks only
-     - DRC, LVS, power and the netlist simulations rest on the layout of
-       signoff-4, and timing on that of s4b. Check that the views you
-       receive come from a run that covers both.
+     - eco-3 ran timing, clock, electrical, antenna and routing checks and
+       the netlist simulations
+     - DRC, LVS, power and IR drop rest on the layout of signoff-6, which
+       differs from eco-3 only in the ECO's edits and its reroute. Check that
+       the views you receive come from a run that covers both.

@@ -809,9 +809,6 @@ set_false_path\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy1/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy10/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy14/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy4/GATE}]\
@@ -849,8 +846,6 @@ set_false_path\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy30/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy31/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy32/GATE}]\
-           [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy33/GATE}]\
-           [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy34/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy6/GATE}]\
@@ -1199,7 +1194,6 @@ set_false_path\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy31/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy32/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy33/GATE}]\
-           [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy34/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy6/GATE}]\
@@ -1831,7 +1825,17 @@ set_false_path\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy41/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy42/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy43/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy44/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy45/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy46/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy47/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy48/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy49/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy5/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy50/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy51/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy52/GATE}]\
+           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy53/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy7/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy8/GATE}]\

@@ -90,3 +90,45 @@ Netlist simulations
 The DDR output order proof (``make proofs``) passed as well. All five
 simulations and the proof are the project's own checks, seen to fail on a bad
 input when they were written.
+
+Views of eco-3
+==============
+
+The committed LEF, Liberty and SDC views were written again from the final
+database of run eco-3 (flow of commit 417069f) with the parasitics of its
+sign-off run, by ``flow/handoff.tcl`` for each corner and each mode. The
+abstract and three of the mode constraints equal signoff-5's. The Liberty
+views and the shift constraints changed with the ECO's cells. eco-3 built no
+GDS, so no layout or GDS checksum stands for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``langresse.lef``
+     - ``8dd3ef3dac003aa4d41ef8f0bf3dab3bb82c2c38e48726a4a648c5fc046e4f1e``
+   * - ``langresse.v``
+     - ``0f61acfd51e2a00ec8276b58522e2dcb74dcff909d74bc4d0b8032b01398aa60``
+   * - ``langresse.pg.v``
+     - ``68612f567620fd6c1cd2805b59a9b39035ce73fa93df2d3e7f2927eb66b511f2``
+   * - ``langresse_slow.lib``
+     - ``2f7efba203b625c4bcad56304efd1dac9343e24551f43598af80400757f8289f``
+   * - ``langresse_typ.lib``
+     - ``051a4ad1a41e0daae6da056e1606be6a742c915744d5707646b5cd10e910496c``
+   * - ``langresse_fast.lib``
+     - ``fb98958eb470c0700acdc1f7dc22416ecc3572b46de1fb3fae1c3f3ff3a492c6``
+   * - ``langresse_slow.spef``
+     - ``f6a6636618d3e8877c0d73735e77fcc0cb2547a868225c2476b057e8c6059e15``
+   * - ``langresse_typ.spef``
+     - ``9a6ba25ec2fa58c28b14c00088373cd61a5e6f9510f92a569149dca9d991ffd5``
+   * - ``langresse_fast.spef``
+     - ``455d75910ec4679b1ee3cae2fec0abe735163a06fa11ddc15ed046c1ef3ddc7e``
+   * - ``langresse_func.sdc``
+     - ``330e0ca87fa81dfa552e1da1af969ba61b50d2700043d0f3181e27206f75a0ee``
+   * - ``langresse_shift.sdc``
+     - ``7d09a6aff5299f4b0c6d2c0d90873dfd181f35a0de2db1664aad4aef404acd06``
+   * - ``langresse_capture.sdc``
+     - ``b8d3b4dd0cb7fd81a15b86ae9c3310db1817204123757317c427b64ddbcb6b84``
+   * - ``langresse_bist.sdc``
+     - ``5c4cdc4dd7c1ff56f6c2d06f7080ce16362f57aa11597ee69a097984905ef445``

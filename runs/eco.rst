@@ -1,0 +1,283 @@
+===================================
+Timing and electrical ECO in the chain
+===================================
+
+The routed layout of the banded clock tree (run t13, and run s6 from a clean
+clone of a39e3f1) met core setup and the core tree's targets but left hold,
+the pixel clock's port registers, one clock edge and the electrical rules
+open. ``flow/eco.tcl`` now repairs them on the routed database, and the
+final views come from its result (``make final`` depends on ``6_eco.odb``).
+Figures are sign-off's on its own extraction of the named run unless a line
+says it is the stage's log.
+
+What the routed layout left
+===========================
+
+Sign-off's slack, clocks and electrical checks of t13, whose placement run s6
+rebuilt bit for bit from a clean clone and whose routed timing s6's stage log
+repeats (worst hold -0.308 ns on the same endpoint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - t13
+     - cause
+   * - hold, func slow
+     - -0.308 ns on 4 endpoints
+     - pix_in_data into the scan-in pins of two input FIFO chain heads and two
+       falling-edge capture flops; the estimate of the flow's hold repair put
+       the pixel tree's leaves earlier than extracted
+   * - hold, func fast
+     - -0.051 ns on 112 endpoints
+     - pixel capture flops to the FIFO lanes, spi_mosi to the SPI shift
+       register
+   * - port_skew, pix_in_clk, slow
+     - 0.739 ns against 0.6 ns
+     - the rising-edge capture flops take the pad's fast rising edge and land
+       about 0.75 ns before the falling-edge ones and the clock's mean
+   * - clock slew, typical
+     - 369 ps on 3 DDR hold flops
+     - one leaf of the launch branch spans 1.46 mm of the east pad row
+   * - slew, slow
+     - 1,826 pins
+     - constant gates that repair skips, SRAM pin rows, and an estimate at
+       half the extracted capacitance (runs/electrical.rst)
+   * - fanout
+     - 19 nets
+     - SRAM pin rows and tree nets that carry a memory's two clock pins
+
+The stage
+=========
+
+Four rounds, each a session of its own on the database of the last:
+
+electrical (``MODE=electrical``, functional constraints, no extraction)
+   Gates with a constant output become tie cells, with one tie per pin
+   (42 gates). Macro pin rows are cut into runs of eight with a buffer past
+   the halo (9 nets, 20 buffers). A tree net with nine pins gets a twin
+   driver, or gives its extra load to the nearest sibling where the parent is
+   full (7 twins, 3 moves). repair_design then runs on the placement
+   estimate at 0.22 fF/um, 15% inside the slew and capacitance limits.
+
+functional (``MODE=func``, sign-off's extraction of the routed design)
+   The pixel input mux takes the next drive; each clock net that feeds
+   rising-edge capture flops more than 0.45 ns before the pixel clock's mean
+   gets a buffer for those flops and buffers ahead of it until they are
+   within 0.45 ns. A register clock pin over 0.2 ns of slew at slow moves to
+   a sibling leaf at most half as far away, or else gets a buffer beside it,
+   and a driver that still gives such an edge takes the next size. The
+   output test muxes all take the two-drive mux, and then setup and hold are
+   repaired at both corners to 0.08 ns.
+
+shift and capture (``MODE=shift``, ``MODE=capture``, the same extraction)
+   Transitions with the test controls free, and hold in their own mode, the
+   pixel inputs excepted. The capture round then routes every signal net
+   again from a new global route, repairs antennas and fills the rows.
+
+Tool behaviour found on the way, each seen in a stage log:
+
+- ``sta::network_changed_non_sdc`` drops every parasitic that was read: the
+  pixel clock's mean latency fell from 3.035 ns to 1.826 ns, and repair on
+  that view placed 515 hold buffers on 992 endpoints that sign-off does not
+  fail. The netlist is therefore rebuilt before the extraction is read.
+- ``repair_tie_fanout`` replaces every tie cell, not only the shared ones
+  (7,815 new cells), so the new tie cells are split by the stage's own
+  procedure.
+- The resizer stops with EST-0104 (inconsistent parasitics state) when its
+  placement estimate is mixed with a read extraction, or when nets were made
+  after its last estimate. With the extraction alone it times the nets that
+  it makes on their pins, which is why the electrical round runs on its own
+  estimate.
+- ``insert_buffer`` appends a number to the buffer's name.
+
+First version (run s6e)
+=======================
+
+Commit e6d9568 ran the electrical repairs inside the functional round on the
+extraction alone, with hold and slew margins of 0.05 ns and 0%, on the
+routed database of run s6 at 8 threads (the stages up to the route copied
+from s6, whose scripts are unchanged). Stage logs: hold at the functional
+round from -0.308 ns (174 endpoints) to +0.051 ns with 63 buffers; the
+capture flops from 2.26 ns to 2.59 to 2.67 ns against a mean of 3.035 ns
+with 13 buffers on four nets; ``pix_launch_level0_1`` from buf_4 to buf_8;
+3 hold buffers in shift, none in capture; after the reroute 3 congested
+global-route cells, 0 router violations, antennas 71, 2 and then 0 nets.
+
+Sign-off's parasitics, slack, clocks, electrical and antenna checks of s6e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - t13
+     - s6e
+   * - setup, func/capture/bist slow
+     - +0.162 ns
+     - +0.176 ns
+   * - hold, func slow
+     - -0.308 ns, 4 endpoints
+     - -0.061 ns, 1 endpoint (pix_in_data[1] to write_data_rise[1])
+   * - hold, func fast
+     - -0.051 ns, 112 endpoints
+     - -0.053 ns, 1 endpoint (a BIST collar's pattern register to A_BIST_DIN[4]
+       of a tile-state RAM)
+   * - hold, shift fast
+     - -0.027 ns, 4 endpoints
+     - met
+   * - port_skew, pix_in_clk, slow
+     - 0.739 ns
+     - 0.427 ns, met
+   * - port_skew, shift, slow
+     - 1.189 ns
+     - 1.317 ns against 1.2 ns
+   * - clock slew, typical
+     - 369 ps, 3 pins
+     - 281 ps, 3 pins
+   * - slew, slow
+     - 1,826 pins
+     - 1,016 pins
+   * - capacitance, slow
+     - 0
+     - 7 pins (worst 385 fF on a new fanout buffer)
+   * - fanout
+     - 19
+     - 0
+   * - antenna
+     - 0
+     - 0
+
+The slew misses were read by driver: 257 drivers, most of them buf_1
+fanout buffers that the round had added for 8 or 9 loads spread over 260 to
+1,600 um, and flops driving 5 to 10 loads. The resizer had timed the nets it
+made on their pins alone. The two hold misses sit on nets that the round
+made or whose wires the reroute changed, 0.11 ns from the repair's margin.
+The shift port skew moved with the reroute of the stock-built pixel tree
+(the chain heads below the pixel mux, 1.19 ns in t13).
+
+Electrical round (run s6g, repeated as signoff-6)
+=================================================
+
+Commit e0d2901 moved the slew and fanout repair into a round of its own on
+the placement estimate, with 15% of margin, since the resizer had timed its
+new nets on their pins in s6e. Its first version stopped with EST-0104
+because the tie and pin-row splits make nets after the estimate; commit
+e3f7537 estimates after them. Run s6g, which took s6e's stages up to the
+route, was cut off by a machine restart after its final views, and its
+results were lost with the machine. Run signoff-6 (``make NUM_CORES=8
+signoff`` from a clean clone of e3f7537) repeats its stage logs line for line:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 851 slew violations.
+   [INFO RSZ-0035] Found 26 fanout violations.
+   [INFO RSZ-0039] Resized 718 instances.
+   [INFO RSZ-0038] Inserted 421 buffers in 450 nets.
+   capture branch: mean 2.893 ns over 880 registers, 4 nets with early capture flops
+   clock edge: pix_launch_level0_1 sg13g2_buf_4 -> sg13g2_buf_8 (slew 0.614577 ns)
+   [INFO RSZ-0046] Found 314 endpoints with hold violations.
+       final |       0 |     108 |            0 |    +0.1% |   0.080 |   0.000 | ...
+
+The capture round's reroute left one net over the antenna rule after its
+three repair rounds: a line-buffer RAM's A_DIN[63], reached by a 544 um run
+of Metal2 from its buffer, at a ratio of 319 against 200 with seven diodes
+beside the pin. check_antennas in the stage reports it, and sign-off's
+antenna check fails on it (section signoff-6 of *Sign-off of the first
+routed pass*). A buffer beside the pin with a reroute of both halves was
+tried on that database in a scratch session; the cut net passed, but the
+global route started afresh there moved two clock nets over the rule, so it
+was not put in the chain.
+
+Slow clock edges moved to nearer leaves (run eco-3)
+===================================================
+
+The three clock pins over 150 ps at typical were a DDR hold flop at the far
+end of the launch leaf ``pix_launch_level0_1``, whose other loads are DDR
+mux selects along 1.46 mm of the east pad row, and the two flops of the
+pixel output reset synchronizer, 840 um from the leaf of the stock-built
+output tree that drives them. Upsizing the leaf driver had brought 369 ps
+down to 281 ps only (s6e), because the wire dominates. Commit 417069f moves
+such a pin to a sibling leaf of the same level at most half as far away,
+and buffers the rest at their centroid:
+
+.. code-block:: text
+
+   clock edge: u_core.u_pix_tx/g_launch[2].u_ddr.fall_hold$_DFF_PN0_/CLK (0.615 ns) moves from pix_launch_level0_1 to pix_launch_level0_2, 40.1 um away
+   clock edge: 1 register clock pins moved to nearer leaves
+   clock edge: 2 pins of clkbuf_4_9__f_u_core.pix_out_clock get a buffer at (1742.1, 1931.6)
+
+Run eco-3 ran the functional, shift and capture rounds of 417069f on the
+electrical round of signoff-6 (whose scripts are unchanged up to that
+round), wrote the final views and ran sign-off's parasitics, slack, clocks,
+electrical, antenna and routing checks. The reroute left 0 router
+violations and 0 antenna nets (67, 2 and then 0 in the repair rounds), with
+one congested global-route cell; utilization is 52.4% with 71,015 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - t13
+     - s6e
+     - eco-3
+   * - setup, func/capture/bist slow
+     - +0.162 ns
+     - +0.176 ns
+     - +0.356 ns
+   * - hold, func slow
+     - -0.308 ns, 4 endpoints
+     - -0.061 ns, 1 endpoint
+     - +0.102 ns
+   * - hold, func fast
+     - -0.051 ns, 112 endpoints
+     - -0.053 ns, 1 endpoint
+     - -0.005 ns, 1 endpoint (pack_q[36] to a line-buffer RAM's A_DIN[36])
+   * - hold, shift fast
+     - -0.027 ns, 4 endpoints
+     - met
+     - +0.089 ns
+   * - port_skew, pix_in_clk, slow
+     - 0.739 ns
+     - 0.427 ns
+     - 0.391 ns
+   * - port_skew, shift, slow
+     - 1.189 ns
+     - 1.317 ns against 1.2 ns
+     - 1.112 ns
+   * - clock slew, typical
+     - 369 ps, 3 pins
+     - 281 ps, 3 pins
+     - 119.8 ps, met
+   * - slew, slow
+     - 1,826 pins
+     - 1,016 pins
+     - 493 pins
+   * - capacitance, slow
+     - 0
+     - 7 pins
+     - 3 pins (worst 341 fF against 300 fF)
+   * - fanout
+     - 19
+     - 0
+     - 0
+   * - antenna
+     - 0
+     - 0
+     - 0
+
+The project's clock report on eco-3's extraction passes at both corners:
+the core clock's registers and memories see 0.565 ns of skew and 2.867 ns
+of insertion at slow, 0.237 ns and 1.279 ns at fast. The timing of every
+mode and corner is in *Timing of eco-3* (``timing-eco-3.rst``).
+
+The hold miss at fast is 85 ps under the functional round's margin on a
+RAM data pin whose wire the reroute changed. Of the 493 slew misses at slow,
+20 are the bond-pad pins on the board-facing output nets (the pads' own pins
+are listed under ``[[timing.macro_pin]]``, the bond pads' are not), about 40
+are RAM input pins, and the rest lie in the line stores (about 200 pins, the
+worst 2.2 ns on long-wire buffers), the correlator (about 100), the FIFOs
+and top-level buffers and diodes, on nets that the estimate of the
+electrical round put inside the limit. Not run on eco-3: the GDS, DRC, LVS, IR drop,
+power and the bench on its netlist beyond the project's five netlist
+simulations.
+
