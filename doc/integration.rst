@@ -753,24 +753,20 @@ supplies.
      - Run
    * - Power on the power-virus run
      - 
-     - 116.82 mW
-     - signoff-4
+     - 112.9 mW, summed from the power check's table of instances
+     - signoff-6
    * - Static IR drop on each core rail at that power
-     - 1.6% (2% at 1.25 times the power)
-     - Met
-     - signoff-4
-   * - Static IR drop at the workload's power
      - 1.6%
-     - VDD 1.06%, VSS 0.86% at 115.0 mW
-     - signoff-1, older layout
-   * - Static IR drop at 1.25 times the workload's power
+     - VDD 0.68%, VSS 0.63%
+     - signoff-6
+   * - Static IR drop at 1.25 times that power
      - 24 mV (2%)
-     - VDD 15.87 mV, VSS 12.96 mV
-     - signoff-1, older layout
-   * - Current density at 1.25 times the workload's power
+     - VDD 10.22 mV, VSS 9.48 mV
+     - signoff-6
+   * - Current density at 1.25 times that power
      - 70% of the technology LEF's DC limits
-     - Worst on Metal1 of VSS, 0.536 mA/um, 76.5% of that limit
-     - signoff-1, older layout
+     - Worst on Metal1 of VSS, 0.419 mA/um, 59.9% of that limit
+     - signoff-6
 
 Hand-off views
 ==============
@@ -820,12 +816,14 @@ netlists and SPEF are never committed.
      - Result
      - Run
    * - DRC with the kit's deck
-     - Clean. The 844 markers where a bond pad meets its I/O cell lie inside
-       the kit's black boxes and are not counted.
-     - signoff-4
+     - Not finished in signoff-6 when this was written. Clean in signoff-4
+       (an earlier tree on the same placement); the 844 markers where a bond
+       pad meets its I/O cell lie inside the kit's black boxes and are not
+       counted.
+     - signoff-6, signoff-4
    * - LVS
      - 26 of 26 items pass
-     - signoff-4
+     - signoff-6
 
 Pending items
 =============

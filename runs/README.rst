@@ -12,9 +12,10 @@ Generated files: ``signoff.csv`` is written by ``signoff run --record`` in
 ``make signoff``; ``placed.png`` and ``routed.png`` by ``make picture``
 (``scripts/layout_picture.tcl``); ``ir_drop_vdd.png``, ``ir_drop_vss.png``,
 ``current_vdd.png`` and ``current_vss.png`` by ``scripts/power_maps.py`` from
-sign-off's supply analysis of run signoff-5; ``timing-t13.rst`` by
-``scripts/timing_table.py`` from t13's report. ``placed.png`` shows
-place-4 and ``routed.png`` the routed layout of run t13.
+sign-off's supply analysis of run signoff-6; ``timing-t13.rst`` by
+``scripts/timing_table.py`` from t13's report and ``timing-eco-3.rst``
+from eco-3's. ``placed.png`` shows place-4 and ``routed.png`` the routed
+layout of run eco-3.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +310,74 @@ place-4 and ``routed.png`` the routed layout of run t13.
      - 0 router markers, 0 antenna
      - 1,222,579
      - clock-tree.rst
+   * - s6
+     - ae47ce5
+     - ``make NUM_CORES=8 signoff`` from a clean clone of a39e3f1, stopped after the route; placement equal to place-4 bit for bit, routed stage log as t13 (worst hold -0.308 ns on the same endpoint)
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers, 0 antenna
+     - 
+     - eco.rst
+   * - s6e
+     - ae47ce5
+     - timing ECO of e6d9568 on s6's route, rerouted; sign-off's parasitics, slack, clocks, electrical and antenna only
+     - +0.176 (func, capture, bist)
+     - 0
+     - -0.061 (func, slow); -0.053 (func, fast)
+     - 3 congested cells
+     - 0 router markers, 0 antenna
+     - 
+     - eco.rst
+   * - s6g
+     - ae47ce5
+     - timing ECO of e3f7537 (electrical round) on s6's route; cut off by a machine restart after the final views, results lost
+     - 
+     - 
+     - 
+     - 1 congested cell
+     - 0 router markers, 1 antenna net
+     - 
+     - eco.rst
+   * - signoff-6
+     - ae47ce5
+     - ``make NUM_CORES=8 signoff`` from a clean clone of e3f7537 (ECO in the chain) into an empty build folder
+     - +0.375 (func, capture, bist)
+     - 0
+     - -0.094 (func, slow); -0.035 (func, fast)
+     - 1 congested cell
+     - 0 router markers, 1 antenna net; LVS 26 of 26; DRC not finished at writing
+     - 1,235,844
+     - signoff.rst, eco.rst
+   * - eco-3
+     - ae47ce5
+     - ECO rounds of 417069f (slow clock edges to nearer leaves) on signoff-6's electrical round, rerouted; final views, sign-off's parasitics, slack, clocks, electrical, antenna and routing checks, clock report and netlist simulations
+     - +0.356 (func, capture, bist)
+     - 0
+     - +0.102 (func, slow); -0.005 (func, fast)
+     - 1 congested cell
+     - 0 router markers, 0 antenna; DRC and LVS not run
+     - 1,236,073
+     - eco.rst, timing-eco-3.rst
+   * - mutants-2
+     - ae47ce5
+     - sign-off's design, bench, coverage and mutants checks on commit 5084986 (the production run added): bench 17 of 17, mutants 26 of 30 (all) and 16 of 20 (control)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - gatesim-eco-3
+     - ae47ce5
+     - sign-off's gate-level simulation of commit b690ebd's bench on the synthesized netlist and eco-3's final netlist: 24 of 24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+

@@ -129,3 +129,29 @@ and current maps at 1.25 times the power. The straps were not routed in
 detail, and DRC, LVS, timing and the coupling between straps and the window
 nets were not checked. The stacks fall off the Metal2 and Metal4 track grid,
 and pin access beside them was not checked. Clock buffers were not spread.
+
+The layout after the timing ECO (run signoff-6)
+===============================================
+
+``scripts/power_maps.py`` on sign-off's supply analysis of signoff-6, at
+1.25 times the power-virus power, fed only by the five core pads of each
+rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - place
+   * - VDD
+     - 10.22 mV (0.85%)
+     - a correlator window register, (1784.8, 1186.4) um
+   * - VSS
+     - 9.48 mV (0.79%)
+     - a fill cell beside the east flank, (2193.6, 2460.8) um
+
+The worst current density is on Metal1 of VSS at 59.9% of 70% of the
+technology LEF's limit, and every other layer and via stays under 17%. The
+maps are ``ir_drop_vdd.png``, ``ir_drop_vss.png``, ``current_vdd.png`` and
+``current_vss.png``. The grid and the pads are as in signoff-5, and the
+strap attempt above was not repeated on this layout.

@@ -343,3 +343,66 @@ clocks and electrical are open with s4b's figures (setup -0.916 ns, hold
 The DRC deck of the second run was still running after 1 h 49 min when these
 records were written, so signoff-5 has no DRC figure and no verdict here, and
 ``runs/signoff.csv`` is not renewed from it.
+
+signoff-6
+---------
+
+signoff-6 is ``make NUM_CORES=8 signoff`` from a clean clone of commit
+e3f7537 into an empty build folder on a newly installed machine, with the
+timing ECO in the chain. Synthesis to the detailed route took 1 h 24 min,
+the ECO with the extraction that it reads 1 h 6 min, and the GDS about 25 minutes. Its pre-ECO layout repeats
+t13 (the clocks check of its routed database gives the same 0.739 ns port
+skew and 369 ps clock slew), and its ECO stage logs repeat those of run s6g
+line for line (runs/eco.rst). The hand-off parasitics run (304 s) and
+``make handoff`` (136 s) passed ahead of the full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, structure, equivalence, crossings (13 of 13), coverage
+     - pass
+   * - bench, gate-level simulation
+     - 16 of 16, 22 of 22
+   * - placement, macros, grid, corners, parasitics, power, IR drop
+     - pass; 112.9 mW summed from the power check's instances, drop 0.68% on VDD and 0.63% on VSS at that power, 10.22 mV and 9.48 mV at 1.25 times (runs/ir-hotspots.rst)
+   * - constraints, exceptions, sdc
+     - pass
+   * - LVS
+     - 26 of 26
+   * - DRC
+     - not finished when these records were written (two of the deck's extra rule sets still running after 1 h 25 min)
+   * - slack
+     - setup +0.375 ns at slow; hold -0.094 ns at slow on 1 endpoint (pix_in_data[3] to a
+       FIFO chain head's scan input) and -0.035 ns at fast on 4 endpoints
+       (pack_q[36] to a line-buffer RAM's A_DIN[36] the worst)
+   * - clocks
+     - clock slew 248.6 ps at typical on 3 pins; shift port skew 1.285 ns
+       against 1.2 ns; the pixel clock's port registers pass
+   * - electrical
+     - 478 slew misses and 1 capacitance miss (318.6 fF) at slow, fanout met
+   * - antenna
+     - 1 net: a line-buffer RAM's A_DIN[63] on Metal2 at a ratio of 319
+       against 200
+   * - routing
+     - the top-layer 'tool:' row only
+   * - mutants
+     - 25 of 30 (the bench of e3f7537, before the production run)
+   * - rebuilt
+     - the three Liberty views and the shift constraints differ from the
+       committed views of signoff-5
+
+The run's own pending list was t13's, so several rows stood stale.
+Its hold and shift misses come from the ECO's reroute: run eco-3, which
+differs from it only in three clock pins moved or buffered in the
+functional round, met the slow hold, the clock slew and the shift port skew
+on its own reroute, and missed hold at fast by 5 ps on the same RAM pin.
+A reroute therefore moves these figures by tens of picoseconds, and the
+shift port skew by up to 0.17 ns.
+
+The project's scripts that ``make signoff`` runs after the sign-off command
+had not run in signoff-6 when these records were written. The DDR proof was
+run on its own and passes, and the netlist simulations passed on eco-3's
+netlist (runs/eco.rst). ``runs/signoff.csv`` is not renewed from signoff-6,
+since its sign-off run had not ended.

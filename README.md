@@ -11,18 +11,20 @@ flow scripts and sign-off configuration, from specification to GDS.
 
 ![Routed design](runs/routed.png)
 
-IR drop at 1.25 times the power-virus power (run signoff-5): `runs/ir_drop_vdd.png`.
+IR drop at 1.25 times the power-virus power (run signoff-6): `runs/ir_drop_vdd.png`.
 
-The design is not signed off. Two kinds of run stand behind the figures
-below. signoff-5 is `make signoff` from a clean clone of commit 1302bc7 into an
-empty build folder: the flow to GDS with the regional clock tree, the hand-off
-views, the sign-off command and the project's own scripts. Its layout is the
-same as run s4b's. Its sign-off run had no verdict yet when these records were
-written (the DRC deck was still running), so `runs/signoff.csv` is still
-signoff-4's record. t13 is the clock tree of the current commit
-(4b40121), built on the same placement, routed and timed by sign-off's
-extraction, slack, clocks and electrical checks only. A clean-checkout run of
-the current commit has not been made yet.
+The design is not signed off. Two runs stand behind the figures below.
+signoff-6 is `make NUM_CORES=8 signoff` from a clean clone of commit e3f7537
+into an empty build folder: the flow to GDS with the timing ECO in the chain,
+the hand-off views, the sign-off command and the project's own scripts. eco-3
+is the current flow (commit 417069f), whose ECO moves slow register clock
+pins to nearer leaves: its ECO rounds ran on signoff-6's database from the
+first ECO round on, whose scripts are unchanged, and sign-off's parasitics,
+slack, clocks, electrical, antenna and routing checks, the clock report and
+the netlist simulations ran on its final database. The layout picture is
+eco-3's. Runs mutants-2 and gatesim-eco-3 ran sign-off's mutants and
+gate-level checks with the bench of commits 5084986 and b690ebd. A
+clean-checkout run of the current commit has not been made yet.
 
 ## Targets and measured results
 
@@ -31,29 +33,30 @@ a session.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | func, capture and bist setup +0.162 ns, met; signoff-5 -0.916 ns on 3 endpoints | t13, signoff-5 |
-| hold at slow and fast, 50 ps uncertainty | func -0.308 ns at slow on 4 endpoints (pixel input, below), -0.051 ns at fast on 112 endpoints (pixel capture to FIFO lanes, SPI input); shift -0.027 ns at fast; missed. signoff-5: -0.248 ns slow, -0.062 ns fast, shift -0.195 ns | t13, signoff-5 |
-| skew 0.6 ns, insertion 3.5 ns from the pad | skew 0.565 ns slow, 0.308 ns fast; insertion 2.872 ns slow, 1.313 ns fast; met. signoff-5 1.175/0.604 ns and 3.696 ns | t13, signoff-5 (scripts/clock_report.tcl) |
-| pixel input 6.5 ns max, 1.0 ns min | hold -0.084 ns at slow on 2 falling-edge capture flops and -0.308 ns on 2 scan-in pins of the input FIFO; the pixel clock's port registers spread 0.739 ns from its mean against 0.6 ns; missed (signoff-5: hold -0.248 ns on 14 capture flops) | t13, signoff-5 |
-| pixel output 4.0 ns before each edge, hold 0 | setup +0.836 ns at slow, hold met at both corners; signoff-5 hold -0.010 ns at fast | t13, signoff-5 |
-| clock-pin slew 150 ps at typical | 369 ps on 3 DDR hold flops of the launch branch, missed | t13 |
-| scan shift at 25 MHz, port registers | shift port skew 1.189 ns against 1.2 ns, met (signoff-5 1.67 ns) | t13, signoff-5 |
-| one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | signoff-5 bench |
+| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | func, capture and bist setup +0.356 ns, met | eco-3 |
+| hold at slow and fast, 50 ps uncertainty | func +0.102 ns at slow; -0.005 ns at fast on 1 endpoint (a line-buffer RAM's data pin), missed; shift +0.089 ns at fast (signoff-6, before the last ECO change: -0.094 ns at slow, -0.035 ns at fast on 4 endpoints) | eco-3, signoff-6 |
+| skew 0.6 ns, insertion 3.5 ns from the pad | skew 0.565 ns slow, 0.237 ns fast; insertion 2.867 ns slow, 1.279 ns fast; met | eco-3 (scripts/clock_report.tcl) |
+| pixel input 6.5 ns max, 1.0 ns min | setup and hold met at every corner (hold +0.102 ns at slow); the pixel clock's port registers within 0.391 ns of its mean against 0.6 ns; met | eco-3 |
+| pixel output 4.0 ns before each edge, hold 0 | setup +0.954 ns at slow, hold +0.072 ns at fast; met | eco-3 |
+| clock-pin slew 150 ps at typical | 119.8 ps, met (signoff-6: 248.6 ps on 3 pins) | eco-3, signoff-6 |
+| scan shift at 25 MHz, port registers | shift port skew 1.112 ns against 1.2 ns, met; signoff-6 gave 1.285 ns on its own reroute | eco-3, signoff-6 |
+| slew, capacitance and fanout | 493 slew misses at slow, 3 capacitance misses (worst 341 fF against 300 fF), fanout met; missed | eco-3 |
+| one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | signoff-6 bench |
 | corrected pixel within two line times plus 44 core cycles | worst 29.2 core cycles beyond two line times | bench test=latency |
-| static IR drop 2% at 1.25 times the power-virus power | VDD 10.83 mV (0.90%), VSS 9.99 mV (0.83%), fed by the five core pads of each rail | signoff-5 |
-| current density under 70% of the LEF's DC limits at that power | worst Metal1 of VSS at 62.2% of that bound | signoff-5 |
-| about 31,000 cells | 49,394 synthesized at radius 6 on the freeze RTL (61,638 at radius 10); 70,119 placed cells with the tree of t13 | signoff-5, t13, synth-radius |
-| 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.2% with the tree of t13 | signoff-5, t13 |
-| bench, coverage, mutants | bench 16 of 16 items on RTL and 22 of 22 on the netlist; coverage 99.42% of lines and 99.25% of branches; mutants 25 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-5 |
-| DRC, LVS, GDS with seal ring and fill | LVS 26 of 26 (signoff-5); signoff-5's DRC deck had not finished when these records were written, so the last DRC result is signoff-4's (clean, an earlier tree on the same placement) | signoff-5, signoff-4 |
-| hand-off views | LEF, Liberty at slow, typical and fast, SDC of four modes, netlists, SPEF and GDS built; the committed LEF, Liberty and SDC equal them | signoff-5, runs/handoff.rst |
+| static IR drop 2% at 1.25 times the power-virus power | VDD 10.22 mV (0.85%), VSS 9.48 mV (0.79%), fed by the five core pads of each rail | signoff-6 (scripts/power_maps.py) |
+| current density under 70% of the LEF's DC limits at that power | worst Metal1 of VSS at 59.9% of that bound | signoff-6 (scripts/power_maps.py) |
+| about 31,000 cells | 49,394 synthesized at radius 6 on the freeze RTL (61,638 at radius 10); 71,015 placed cells after the ECO | synth-radius, eco-3 |
+| 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.4% after the ECO | signoff-6, eco-3 |
+| bench, coverage, mutants | bench 16 of 16 items on RTL and 22 of 22 on the netlists, coverage passes (signoff-6); with the production run of commit 5084986, bench 17 of 17, 24 of 24 on the synthesized and eco-3 netlists, mutants 26 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-6, mutants-2, gatesim-eco-3 |
+| DRC, LVS, GDS with seal ring and fill | LVS 26 of 26; signoff-6's DRC deck had not finished when these records were written, so the last DRC result is signoff-4's (clean, an earlier tree on the same placement) | signoff-6, signoff-4 |
+| hand-off views | LEF, Liberty at slow, typical and fast and SDC of four modes written from eco-3's database and extraction and committed; signoff-6 built the full set with `make handoff` | eco-3, signoff-6 |
 
 The routing top-layer item of the sign-off command counts port pins, and the
 45 signal ports are the bond pads' pins on TopMetal2, so it cannot serve this
-padded die (tried again with signoff 1.6d, same result). `scripts/check_routing_layers.tcl`
+padded die (tried again with signoff 1.6d on eco-3, same result). `scripts/check_routing_layers.tcl`
 stands in: every signal and clock wire and via of the routed database lies on
 Metal1 to Metal5, the bond-pad connections aside. It runs in `make signoff`,
-passes on signoff-5, and fails on a TopMetal1 segment added to one net.
+passes on eco-3, and fails on a TopMetal1 segment added to one net.
 
 ## RTL freeze
 
@@ -76,40 +79,43 @@ Closed:
 
 - The whole design at full size (radius 6, 39 SAD units) from a clean
   checkout to a GDS with the kit's seal ring, metal fill and the project's
-  density fill, at the frozen outline, with no router or antenna violation
-  (signoff-5). In that run LVS, equivalence, the RTL match, crossings, power,
-  static IR drop and current density, the grid, placement, macros, antennas,
-  constraints, exceptions, corners, the bench on RTL and netlist and coverage
-  pass, and so do the project's scan, BIST, four-state, capture and output
-  frame netlist simulations, the DDR proof, the floorplan check and the
-  routing-layer check.
-- The core clock tree meets 0.6 ns of skew and 3.5 ns of insertion at both
-  corners on extracted wires, and core setup at 115 MHz is met, in run t13
-  with the flow of the current commit.
-- The hand-off views are built by `make handoff` and inside `make signoff`,
-  and the committed LEF, Liberty and SDC are held to each build
-  (runs/handoff.rst).
+  density fill, at the frozen outline, with the timing ECO in the chain
+  (signoff-6). In that run LVS, equivalence, the RTL match, crossings,
+  power, static IR drop and current density, the grid, placement, macros,
+  constraints, exceptions, corners, the bench on RTL and netlists and
+  coverage pass. The project's DDR proof passes, and its scan, BIST,
+  four-state, capture and output-frame simulations pass on eco-3's netlist.
+- Timing after the ECO of the current flow (eco-3): setup in every mode,
+  hold at slow, shift hold, the pixel input and output budgets, and every
+  clock check (clock-pin slew, the pixel clock's port registers and the
+  shift port registers). The core clock tree meets 0.6 ns of skew and 3.5 ns
+  of insertion at both corners on extracted wires. The ECO's reroute moves
+  hold and the shift port skew by tens of picoseconds: signoff-6, whose ECO
+  differs only in three clock pins, missed them on its own reroute.
+- Antennas, router violations and fanout are clean after the ECO's reroute
+  (eco-3).
+- Mutants catch 26 of 30 in the all-modules draw (mutants-2).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Hold: the pixel input at slow (two FIFO scan-in pins -0.308 ns, two
-  capture flops -0.084 ns), the pixel capture flops to the FIFO lanes at fast
-  (-0.045 to -0.051 ns on about 110 endpoints), and four shift links at fast.
-  The timing ECO (`make eco`) is not yet in the sign-off chain.
-- The pixel clock's port registers (0.739 ns against 0.6 ns) and the clock
-  edge of three DDR hold flops (369 ps against 150 ps at typical).
-- Electrical: about 1,800 slew misses at slow and 19 fanout misses. Their
-  causes are found (constant gates that repair skips, SRAM pin rows, clock
-  leaves that carry a memory, and a wire estimate below the extraction), and
-  a fix measured at global route is not yet routed (runs/electrical.rst).
-- Mutants catch 25 of 30 in the all-modules draw, one short of 26. Each of
-  the five survivors has been traced, and no port can show it.
+- Hold at fast on one endpoint, -0.005 ns: a line-buffer RAM's data pin
+  whose wire the ECO's last reroute changed, 85 ps under the repair margin
+  (eco-3).
+- Electrical: 493 slew misses at slow and 3 capacitance misses (eco-3,
+  against 1,826 slew misses before the ECO). The misses lie on long nets
+  that the ECO's wire estimate put inside the limit, on RAM inputs and on
+  the bond-pad pins of the output nets (runs/eco.rst).
+- The routing top-layer item ('tool:' row, above).
 - The power-virus hot spots: the limit is met with margin, and Metal5 straps
   over the channels gain little because the worst points are row ends beside
-  the macro column (runs/ir-hotspots.rst).
+  the macro column (runs/ir-hotspots.rst). A TopMetal1 pair beside the macro
+  halos has not been tried.
+- signoff-6, the clean-checkout run of the flow before the last ECO
+  change, ends SIGNOFF FAIL: one antenna net on a RAM pin after its
+  reroute, the committed views of signoff-5 against its build, and timing,
+  clock and electrical misses that eco-3 clears or lowers (runs/signoff.rst).
 - A clean-checkout `make signoff` of the current commit, which would give
-  DRC, LVS and IR on the new clock tree, has not been run. Release 1.0 waits
-  for it.
+  DRC, LVS and IR on eco-3's layout. Release 1.0 waits for it.
 
 ## Using the repository
 
@@ -120,7 +126,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 | `make final`, `make gds` | final views and the GDS with seal ring and fill |
 | `make handoff` | the hand-off views in `build/langresse/handoff/` (LEF, Liberty per corner, netlists, SPEF, SDC per mode, GDS, SHA256SUMS), from the parasitics of the last sign-off run; `make signoff` builds them itself |
 | `python3 scripts/timing_table.py REPORT --run NAME --commit COMMIT --out FILE` | the timing summary per mode and corner of a sign-off report |
-| `make eco` | the timing ECO on the routed database, in the functional, shift and capture modes |
+| `make eco` | the timing ECO on the routed database, in its electrical, functional, shift and capture rounds; `make final` builds on it |
 | `make signoff` | rebuilds the layout to GDS and runs `signoff run` with the project's own checks |
 | `make proofs` | the formal proof behind the output DDR exception |
 | `make check-floorplan`, `make picture` | the floorplan check and the layout pictures |
