@@ -448,7 +448,9 @@ as it stood then.
      - Tap each mux from an upper level earlier by the branch delay.
      - Sign-off clocks check in ``shift``
      - fixed in run t13: the input mux takes clk from the trunk's end; shift
-       port skew 1.189 ns against 1.2 ns (t12: 2.61 ns)
+       port skew 1.189 ns against 1.2 ns (t12: 2.61 ns). After the ECO the
+       figure follows the reroute: 1.112 ns in eco-3, 1.285 ns in
+       signoff-6
    * - C5
      - The DDR mux selects of data and forwarded clock hang on different
        stock leaves (0.24 ns against 0.50 ns at slow), leaving +0.04 ns of
@@ -457,7 +459,8 @@ as it stood then.
      - Drive all 18 selects from matched leaves, or add a delay cell.
      - Sign-off output hold at fast
      - fixed in run t13: the DDR launch cells hang from a branch of their own
-       at the output mux; output hold passes at both corners (s4b -0.010 ns)
+       at the output mux; output hold passes at both corners (s4b -0.010 ns,
+       eco-3 +0.072 ns at fast)
    * - C6
      - The pixel input branch takes 1.57 ns after the pad, against about
        0.35 ns of budget, because its root sits at the input FIFO's centroid
@@ -466,11 +469,12 @@ as it stood then.
      - medium
      - A short branch of its own for the capture flops at the mux.
      - Sign-off input hold at both corners
-     - partly fixed in run t13: the capture branch at the input mux with six
-       delay buffers; the capture flops land 0.739 ns before the pixel
-       clock's mean (0.6 ns allowed), two falling-edge capture flops miss
-       hold by 0.084 ns at slow, and the input FIFO's scan-in pins by
-       0.308 ns
+     - fixed with the timing ECO: the capture branch at the input mux with
+       six delay buffers (t13), and the ECO's alignment of the rising-edge
+       capture flops and hold repair on the extraction. In eco-3 the port
+       registers lie within 0.391 ns of the mean and input hold passes
+       (+0.102 ns at slow); signoff-6 missed hold by 0.094 ns on one FIFO
+       scan-in pin on its own reroute
    * - C7
      - The functional and BIST clock pins of five memories hung on
        different leaves (44 ps apart on one).
