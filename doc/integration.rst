@@ -753,7 +753,7 @@ supplies.
      - Run
    * - Power on the power-virus run
      - 
-     - 112.9 mW, summed from the power check's table of instances
+     - 112.93 mW
      - signoff-6
    * - Static IR drop on each core rail at that power
      - 1.6%
@@ -816,11 +816,9 @@ netlists and SPEF are never committed.
      - Result
      - Run
    * - DRC with the kit's deck
-     - Not finished in signoff-6 when this was written. Clean in signoff-4
-       (an earlier tree on the same placement); the 844 markers where a bond
-       pad meets its I/O cell lie inside the kit's black boxes and are not
-       counted.
-     - signoff-6, signoff-4
+     - Clean. The 844 markers where a bond pad meets its I/O cell lie inside
+       the kit's black boxes and are not counted.
+     - signoff-6
    * - LVS
      - 26 of 26 items pass
      - signoff-6

@@ -342,12 +342,12 @@ layout of run eco-3.
      - eco.rst
    * - signoff-6
      - ae47ce5
-     - ``make NUM_CORES=8 signoff`` from a clean clone of e3f7537 (ECO in the chain) into an empty build folder
+     - ``make NUM_CORES=8 signoff`` from a clean clone of e3f7537 (ECO in the chain) into an empty build folder; SIGNOFF FAIL with 22 checks passed
      - +0.375 (func, capture, bist)
      - 0
      - -0.094 (func, slow); -0.035 (func, fast)
      - 1 congested cell
-     - 0 router markers, 1 antenna net; LVS 26 of 26; DRC not finished at writing
+     - 0 router markers, 1 antenna net; DRC clean; LVS 26 of 26
      - 1,235,844
      - signoff.rst, eco.rst
    * - eco-3

@@ -366,13 +366,13 @@ line for line (runs/eco.rst). The hand-off parasitics run (304 s) and
    * - bench, gate-level simulation
      - 16 of 16, 22 of 22
    * - placement, macros, grid, corners, parasitics, power, IR drop
-     - pass; 112.9 mW summed from the power check's instances, drop 0.68% on VDD and 0.63% on VSS at that power, 10.22 mV and 9.48 mV at 1.25 times (runs/ir-hotspots.rst)
+     - pass; 112.93 mW, drop 0.68% on VDD and 0.63% on VSS at that power, 10.22 mV and 9.48 mV at 1.25 times (runs/ir-hotspots.rst)
    * - constraints, exceptions, sdc
      - pass
    * - LVS
      - 26 of 26
    * - DRC
-     - not finished when these records were written (two of the deck's extra rule sets still running after 1 h 25 min)
+     - clean, 3 of 3 items; the 844 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted. The deck ended 2 h 14 min into the sign-off run.
    * - slack
      - setup +0.375 ns at slow; hold -0.094 ns at slow on 1 endpoint (pix_in_data[3] to a
        FIFO chain head's scan input) and -0.035 ns at fast on 4 endpoints
@@ -401,8 +401,10 @@ on its own reroute, and missed hold at fast by 5 ps on the same RAM pin.
 A reroute therefore moves these figures by tens of picoseconds, and the
 shift port skew by up to 0.17 ns.
 
-The project's scripts that ``make signoff`` runs after the sign-off command
-had not run in signoff-6 when these records were written. The DDR proof was
-run on its own and passes, and the netlist simulations passed on eco-3's
-netlist (runs/eco.rst). ``runs/signoff.csv`` is not renewed from signoff-6,
-since its sign-off run had not ended.
+The verdict is SIGNOFF FAIL with 22 checks passed (failed: antenna, slack
+and rebuilt; open: mutants, routing, clocks and electrical), after 2 h 14
+min of sign-off. ``runs/signoff.csv`` is its record. Of the project's
+scripts that follow, the DDR proof and the scan, BIST and four-state
+simulations had passed when these records were written, and the rest were
+still running. The five netlist simulations also pass on eco-3's netlist
+(runs/eco.rst).

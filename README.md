@@ -45,10 +45,10 @@ a session.
 | corrected pixel within two line times plus 44 core cycles | worst 29.2 core cycles beyond two line times | bench test=latency |
 | static IR drop 2% at 1.25 times the power-virus power | VDD 10.22 mV (0.85%), VSS 9.48 mV (0.79%), fed by the five core pads of each rail | signoff-6 (scripts/power_maps.py) |
 | current density under 70% of the LEF's DC limits at that power | worst Metal1 of VSS at 59.9% of that bound | signoff-6 (scripts/power_maps.py) |
-| about 31,000 cells | 49,394 synthesized at radius 6 on the freeze RTL (61,638 at radius 10); 71,015 placed cells after the ECO | synth-radius, eco-3 |
+| about 31,000 cells | 49,603 synthesized at radius 6 (61,638 at radius 10 on the freeze RTL); 71,015 placed cells after the ECO | signoff-6, synth-radius, eco-3 |
 | 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.4% after the ECO | signoff-6, eco-3 |
 | bench, coverage, mutants | bench 16 of 16 items on RTL and 22 of 22 on the netlists, coverage passes (signoff-6); with the production run of commit 5084986, bench 17 of 17, 24 of 24 on the synthesized and eco-3 netlists, mutants 26 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-6, mutants-2, gatesim-eco-3 |
-| DRC, LVS, GDS with seal ring and fill | LVS 26 of 26; signoff-6's DRC deck had not finished when these records were written, so the last DRC result is signoff-4's (clean, an earlier tree on the same placement) | signoff-6, signoff-4 |
+| DRC, LVS, GDS with seal ring and fill | DRC clean (the 844 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted), LVS 26 of 26 | signoff-6 |
 | hand-off views | LEF, Liberty at slow, typical and fast and SDC of four modes written from eco-3's database and extraction and committed; signoff-6 built the full set with `make handoff` | eco-3, signoff-6 |
 
 The routing top-layer item of the sign-off command counts port pins, and the
@@ -80,7 +80,7 @@ Closed:
 - The whole design at full size (radius 6, 39 SAD units) from a clean
   checkout to a GDS with the kit's seal ring, metal fill and the project's
   density fill, at the frozen outline, with the timing ECO in the chain
-  (signoff-6). In that run LVS, equivalence, the RTL match, crossings,
+  (signoff-6). In that run DRC, LVS, equivalence, the RTL match, crossings,
   power, static IR drop and current density, the grid, placement, macros,
   constraints, exceptions, corners, the bench on RTL and netlists and
   coverage pass. The project's DDR proof passes, and its scan, BIST,
@@ -111,7 +111,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
   the macro column (runs/ir-hotspots.rst). A TopMetal1 pair beside the macro
   halos has not been tried.
 - signoff-6, the clean-checkout run of the flow before the last ECO
-  change, ends SIGNOFF FAIL: one antenna net on a RAM pin after its
+  change, ends SIGNOFF FAIL with 22 checks passed: one antenna net on a RAM pin after its
   reroute, the committed views of signoff-5 against its build, and timing,
   clock and electrical misses that eco-3 clears or lowers (runs/signoff.rst).
 - A clean-checkout `make signoff` of the current commit, which would give
