@@ -83,8 +83,10 @@ Closed:
   (signoff-6). In that run DRC, LVS, equivalence, the RTL match, crossings,
   power, static IR drop and current density, the grid, placement, macros,
   constraints, exceptions, corners, the bench on RTL and netlists and
-  coverage pass. The project's DDR proof passes, and its scan, BIST,
-  four-state, capture and output-frame simulations pass on eco-3's netlist.
+  coverage pass, and so do the project's DDR proof, its scan, BIST,
+  four-state, capture and output-frame simulations, clock report,
+  floorplan and routing-layer checks. The simulations pass on eco-3's
+  netlist too.
 - Timing after the ECO of the current flow (eco-3): setup in every mode,
   hold at slow, shift hold, the pixel input and output budgets, and every
   clock check (clock-pin slew, the pixel clock's port registers and the
