@@ -115,8 +115,17 @@ if {$mode eq "electrical"} {
   set_case_analysis 0 [get_ports scan_en]
   release_forwarded_outputs
 } elseif {$mode eq "touchup"} {
+  # Memory inputs beyond a macro (runs tu-5 and tu-7)
+  # Off unless MEMORY_INPUT_BUFFERS is 1: the round of release 1.0 runs
+  # without it, and its committed views and clean-checkout run are tu-3's.
+  set split {}
+  if {[info exists ::env(MEMORY_INPUT_BUFFERS)] && $::env(MEMORY_INPUT_BUFFERS)} {
+    step "buffer memory inputs beside their pins"
+    set split [buffer_memory_inputs_across_macros sg13g2_buf_8 0.45]
+  }
+
   step "repair slew and capacitance on the extracted wires"
-  repair_extracted_slew $build_dir/reports/touchup_slew 4 0.64
+  repair_extracted_slew $build_dir/reports/touchup_slew 4 0.64 $split
 
   step "repair hold on the extracted wires"
   hold_back_forwarded_outputs

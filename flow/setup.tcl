@@ -69,6 +69,23 @@ proc set_clock_wires {} {
   set_wire_rc -clock -layers {Metal4 Metal5}
 }
 
+# Read the Liberty views of one corner
+# A timing session holds one corner: with several loaded, generated clocks
+# and the fast views take the slow corner's delays.
+set corner_views [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
+proc read_corner_views {corner} {
+  global platform_dir sram_dir macro_names corner_views
+  lassign [dict get $corner_views $corner] cell_view pad_view sram_corner
+  read_liberty $platform_dir/lib/$cell_view.lib
+  read_liberty $platform_dir/lib/$pad_view.lib
+  foreach name $macro_names {
+    read_liberty $sram_dir/lib/${name}_$sram_corner.lib
+  }
+}
+
 # Report progress
 proc step {text} {
   puts "\n== [clock format [clock seconds] -format %H:%M:%S] $text"

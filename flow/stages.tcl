@@ -567,6 +567,107 @@ proc stronger_master {master} {
   return ""
 }
 
+# Buffer memory inputs whose driver lies beyond a macro
+# A memory input whose net comes from the far side of a macro, or of the
+# memory itself, is reached by a wire that runs round the macro, much longer
+# than the placement estimate, and the reroute of the last round moves its
+# edge by more than a bound can hold (runs tu-3 and tu-4). Each such pin gets
+# a buffer of its own 5 um out from it, past the halo, so that its edge comes
+# from a short wire, and the long wire ends on a core cell's input, whose
+# limit is wider. The straight line from the driver to the pin decides
+# "beyond": it crosses a macro's outline 2 um inside its edge. The long
+# wire keeps its driver, and no later pass can judge it, since the cut net
+# has no extraction (run tu-5): where the pin's edge on the extraction is
+# over the given bound, the driver becomes the strongest buffer first.
+# Returns the nets that it split.
+proc buffer_memory_inputs_across_macros {master bound} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set inset [expr {2 * $dbu}]
+    lappend boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+  }
+  set split [dict create]
+  set index 0
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [string match *CLK* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+      set drivers {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { lappend drivers $other }
+      }
+      if {[llength $drivers] != 1} continue
+      set driver [lindex $drivers 0]
+      lassign [pin_centre $driver] driver_x driver_y
+      lassign [pin_centre $iterm] pin_x pin_y
+      set across 0
+      foreach outline $boxes {
+        if {[segment_crosses_box $driver_x $driver_y $pin_x $pin_y $outline]} { set across 1; break }
+      }
+      if {!$across} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {![dict exists $split [$net getName]] && [get_property $pin slew_max] > $bound} {
+        set driver_master [[$driver getInst] getMaster]
+        if {[regexp {^(sg13g2_(buf|inv))_(\d+)$} [$driver_master getName] -> base kind size] && $size < 16} {
+          replace_cell [get_cells [[$driver getInst] getName]] ${base}_16
+          incr sized
+        }
+      }
+      set gap [expr {5.0 * $dbu + [$buffer_master getHeight]}]
+      set distances [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+      switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set x [expr {[$box xMin] - $gap}]; set y $pin_y }
+        1 { set x [expr {[$box xMax] + $gap}]; set y $pin_y }
+        2 { set x $pin_x; set y [expr {[$box yMin] - $gap}] }
+        3 { set x $pin_x; set y [expr {[$box yMax] + $gap}] }
+      }
+      insert_buffer -buffer_cell $master -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name memory_input_$index -net_name memory_input_${index}_net
+      dict set split [$net getName] 1
+      dict set split memory_input_${index}_net 1
+      incr index
+    }
+  }
+  puts "memory inputs across a macro: $index buffered, $sized drivers made the strongest buffer"
+  return $split
+}
+
+# Whether a segment crosses a box, by clipping it to the box
+proc segment_crosses_box {x1 y1 x2 y2 box} {
+  lassign $box left bottom right top
+  set enter 0.0
+  set leave 1.0
+  set dx [expr {double($x2 - $x1)}]
+  set dy [expr {double($y2 - $y1)}]
+  foreach {p q} [list [expr {-$dx}] [expr {$x1 - $left}] $dx [expr {$right - $x1}] \
+                      [expr {-$dy}] [expr {$y1 - $bottom}] $dy [expr {$top - $y1}]] {
+    if {$p == 0} {
+      if {$q < 0} { return 0 }
+      continue
+    }
+    set r [expr {$q / $p}]
+    if {$p < 0} {
+      if {$r > $leave} { return 0 }
+      if {$r > $enter} { set enter $r }
+    } else {
+      if {$r < $enter} { return 0 }
+      if {$r < $leave} { set leave $r }
+    }
+  }
+  return 1
+}
+
 # Repair slew and capacitance on the extracted wires
 # The electrical round's estimate passed long nets that the final route made
 # longer, so their drivers are judged here on sign-off's extraction, against
@@ -577,9 +678,8 @@ proc stronger_master {master} {
 # halfway to its loads, which halves the wire that each drives. A net that a
 # new buffer split has no extraction, so later passes skip it. The tighter
 # bound stays for the rest of the round.
-proc repair_extracted_slew {report_prefix passes bound} {
+proc repair_extracted_slew {report_prefix passes bound {split {}}} {
   set_max_transition $bound [current_design]
-  set split [dict create]
   set index 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set pins [electrical_misses ${report_prefix}_$pass.rpt]

@@ -431,6 +431,36 @@ layout of run eco-3.
      - 0 router markers, 0 antenna; 30 slew misses
      - 1,242,490
      - eco.rst
+   * - tu-5
+     - ae47ce5
+     - as tu-3 (4 threads) with a buf_8 beside each memory input whose driver lies beyond a macro (363 pins), ahead of the slew passes; the same sign-off checks
+     - +0.387 (func, capture, bist)
+     - 0
+     - +0.060 (func, slow); +0.053 (fast)
+     - 
+     - 0 router markers, 0 antenna; 30 slew misses (20 bond pads, 10 core pins)
+     - 1,248,987
+     - eco.rst
+   * - tu-6
+     - ae47ce5
+     - as tu-5 with the buffer at the end of the crossed macros, driving every load beyond them (359 nets; not kept); the same sign-off checks
+     - +0.348 (func, capture, bist)
+     - 0
+     - +0.060 (func, slow); +0.055 (fast)
+     - 
+     - 0 router markers, 0 antenna; 42 slew misses (20 bond pads, 22 core and memory pins)
+     - 1,249,138
+     - eco.rst
+   * - tu-7
+     - ae47ce5
+     - as tu-5, with the driver of each cut net made the strongest buffer where the pin's extracted edge was over 0.45 ns (92 drivers); in the flow behind ``MEMORY_INPUT_BUFFERS=1``, off by default; the same sign-off checks
+     - +0.399 (func, capture, bist)
+     - 0
+     - +0.065 (func, slow); +0.050 (fast)
+     - 
+     - 0 router markers, 0 antenna; 23 slew misses (20 bond pads, 3 core pins)
+     - 1,251,041
+     - eco.rst
    * - signoff-7
      - ae47ce5
      - ``make NUM_CORES=8 signoff`` from a clean clone of fa1f5e9 into an empty build folder, eco-3's layout byte for byte; SIGNOFF OPEN with 26 checks passed

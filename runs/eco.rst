@@ -409,3 +409,113 @@ fast, insertion 2.862 ns and 1.277 ns), and so do the five netlist
 simulations on its netlist (scan, BIST, four-state, capture, output frame). Its Liberty views are
 committed in ``handoff/``, since a clean build of this flow gives tu-3's
 database.
+
+
+Memory inputs beyond a macro (runs tu-5 to tu-7)
+================================================
+
+The six memory inputs that tu-3 left over their limit, and the pins that
+tu-4's margin pushed over, share one layout: the net's driver lies on the far
+side of a line-buffer pair, or of the memory itself, from the pin. For
+example, ``A_DIN[32]`` of ``u_line_store_front/u_buffer_2`` sits on the
+memory's north edge at y = 2002.25 um, and its driver, the wire buffer
+``wire3585`` (buf_16), stands at y = 1580.04 um in the channel south of the
+pair that ``u_line_store_back/u_buffer_1`` and ``u_buffer_2`` form (y =
+1611.54 to 2002.38 um, 784.48 um wide). The memories obstruct Metal1 to
+Metal4 and Metal5 runs east and west, so the wire goes round an end of the
+pair: tu-3's extraction gives it 0.361 pF for a straight distance of 443 um
+between driver and pin, which is what the placement estimate of every
+earlier round counted. On eco-3's database, 363 memory inputs have a driver
+whose straight line to the pin crosses a macro's outline 2 um inside its
+edge.
+
+Each attempt below ran the touch-up round on eco-3's rerouted database with
+signoff-7's extraction at 4 threads (tu-3 ran at 8), followed by the same
+sign-off checks as tu-3.
+
+- tu-5 gives each such memory input a ``buf_8`` of its own, 5 um out from
+  the pin past the halo, ahead of the slew passes (363 buffers). No memory
+  pin is over its limit at any corner. The long wire now ends on the new
+  buffer's input, whose limit is 0.75 ns, but the passes skip a cut net,
+  which has no extraction, so drivers that tu-3 had sized up stayed small
+  (``wire5062`` a buf_4 where tu-3 made it a buf_16, and the hold buffer
+  ``hold15996`` a buf_2): 10 core pins over 0.75 ns at slow, worst 0.873 ns
+  on the cut net of ``hold15996``, besides the 20 bond pads; only the bond
+  pads at typical and fast. Setup +0.387 ns, hold +0.060 ns at slow and
+  +0.053 ns at fast.
+- tu-6 cuts the net at the end of the macros that it crosses instead: a
+  ``buf_8`` 5 um beyond the end with the shorter way round drives every load
+  beyond them (359 nets), so that each half of the detour has its own
+  driver. It was worse. The buffers crowd the pairs' ends, legalization moved
+  one by 229 um, and the halves from there run long: 22 core and memory pins
+  over at slow (worst 1.042 ns on a buffer input at the east end of
+  ``u_line_store_back/u_buffer_0``; ``A_DIN[59]`` of
+  ``u_line_store_front/u_buffer_2`` at 0.756 ns and a tile-state RAM's
+  ``A_MEN`` at 0.625 ns against 0.595 ns), and one core pin at typical and
+  fast. Setup fell to +0.348 ns.
+- tu-7 keeps tu-5's buffers beside the pins, and first makes the driver of
+  each net that it cuts the strongest buffer (``buf_16`` or ``inv_16``) where
+  the pin's edge on the extraction is over 0.45 ns, since no pass can judge
+  that net afterwards (92 drivers). No memory pin is over its limit at any
+  corner, and typical and fast have only the 20 bond pads. At slow 3 core
+  pins remain over 0.75 ns, on two nets that also cross the pair
+  ``u_line_store_back/u_buffer_1`` and ``u_line_store_front/u_buffer_2`` but
+  end on core cells: ``slew_touchup_83`` (a ``buf_8`` of the round's own, in
+  the channel north of the pair, with 0.378 pF of wire to ``_3069_/B`` and
+  ``_3830_/B1`` south of it, 0.793 and 0.795 ns) and ``wire873`` (a buf_4,
+  0.354 pF to ``wire872/A``, 0.764 ns). Setup +0.399 ns, hold +0.065 ns at
+  slow and +0.050 ns at fast, shift hold +0.087 ns, shift port skew 1.096 ns,
+  clock-pin slew 120.5 ps at typical; the routing, antenna and every clock
+  item pass as in tu-3. Cell area 1,251,041 um2 (tu-3: 1,241,405).
+
+The memory pins are cleared at their cause in tu-5 and tu-7, and tu-7 leaves
+the fewest misses: 23 at slow against tu-3's 26, none on a memory. It is in
+``flow/stages.tcl`` (``buffer_memory_inputs_across_macros``), but the round
+calls it only with ``MEMORY_INPUT_BUFFERS=1``, and the flow of release 1.0
+runs without it: tu-7 ran at 4 threads where ``make`` runs 8, so its layout
+is not what a clean build gives, and neither its committed views nor a
+clean-checkout run of it exist yet. The three core pins are the same cause
+on nets without a memory load; the same cut applied to any load beyond a
+macro is the next attempt.
+
+
+Bond pads of the output nets
+============================
+
+Twenty of every run's slew misses are the bond pads' pins
+(``IO_BOND_u_pad_*/pad``) on the output nets, which carry the 10 pF board
+load. The sign-off command judges them against the design's 0.75 ns bound
+and refuses them under ``[[timing.macro_pin]]``, where the output pads' own
+pins on the same nodes are listed and held to their tables' range.
+``scripts/check_bond_pads.tcl`` stands in for those pins: at the corner that
+it reads, with sign-off's extraction, each bond pad on the net of a pin
+listed under ``[[timing.macro_pin]]`` must see an edge no slower than that
+pin's own, within 1 ps, and each listed pin must have exactly one bond pad on
+its net. ``make signoff`` runs it at slow, typical and fast from the commit
+after release 1.0 on; the release run did not. On tu-3's layout and
+extraction (the layout of release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - bond pads (worst)
+     - their pad pins
+     - result
+   * - slow
+     - 2.812 ns
+     - 3.749 ns
+     - pass, 20 of 20
+   * - typical
+     - 1.835 ns
+     - 2.446 ns
+     - pass, 20 of 20
+   * - fast
+     - 1.298 ns
+     - 1.731 ns
+     - pass, 20 of 20
+
+With a copy of the slow extraction that puts 2 kOhm between ``u_pad_irq/pad``
+and its bond pad, it fails: the bond pad at 35.265 ns against the pad pin's
+3.202 ns. The electrical pending row stays a row of the design, not of the
+tool, while other pins miss too.

@@ -55,6 +55,15 @@ for corner in slow fast; do
     openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 done
 
+# Hold the bond pads to their pad pins' edges
+# The command judges the bond pads' pins against the design's slew bound and
+# refuses them under [[timing.macro_pin]], where the pads' own pins stand.
+for corner in slow typ fast; do
+  spef=$(ls "$signoff_out"/parasitics/${corner}_*.spef 2>/dev/null | head -1)
+  run_check "bond_pads_$corner" env ODB="$build/final/6_final.odb" CORNER=$corner SPEF="${spef:-missing-$corner.spef}" \
+    openroad -no_init -exit scripts/check_bond_pads.tcl
+done
+
 # Hold the layout to the floorplan and scan targets
 run_check floorplan env ODB="$build/final/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
 
