@@ -9,12 +9,11 @@ chip over SPI at the north pads. The core clock, the reset and the test pins
 enter at the south. The pins and registers are specified in *Langresse-STC
 interface*, and the design behind them in *Langresse-STC specification*.
 
-The design is not signed off yet. Section Pending items lists every target that
-is still missed and what it means for your board. Each measured figure below
-names the run that gave it, as listed in *Runs*, and the figures stand in
-tables so that a later run can replace them row by row. Two runs supply most of
-them. The touch-up round adds 256 cells to signoff-7's layout and routes it
-again, so DRC, LVS and IR drop of the current layout are still to be run.
+This note describes release 1.0 (commit 6a70443), which is not signed off.
+Section Pending items lists every target that is still missed and what it
+means for your board. Each measured figure below names the run that gave it,
+as listed in *Runs*, and the figures stand in tables so that a later run can
+replace them row by row. One run supplies them:
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +22,13 @@ again, so DRC, LVS and IR drop of the current layout are still to be run.
    * - Run
      - Layout
      - Figures taken from it
-   * - tu-3
+   * - signoff-8
      - Placement place-4 at the frozen outline, routed with the banded clock
-       tree, finished by the timing ECO and the touch-up round of the current
-       flow (commit 0cfe0c1)
-     - Timing, clock tree, electrical rules and netlist simulations
-   * - signoff-7
-     - The same layout before the touch-up round (the ECO's reroute), built by
-       ``make signoff`` from a clean checkout (commit fa1f5e9)
-     - DRC, LVS, power and IR drop
+       tree, finished by the timing ECO and its touch-up round, built by
+       ``make signoff`` from a clean checkout of the release commit; the same
+       layout as run tu-3, byte for byte
+     - Timing, clock tree, electrical rules, netlist simulations, DRC, LVS,
+       power and IR drop
 
 Pads
 ====
@@ -473,15 +470,15 @@ The core clock tree is measured from the pin of the ``clk`` pad cell.
    * - Skew at slow and fast
      - 0.6 ns
      - 0.571 ns and 0.275 ns, met
-     - tu-3
+     - signoff-8
    * - Insertion delay at slow and fast
      - 3.5 ns
      - 2.862 ns and 1.277 ns, met
-     - tu-3
+     - signoff-8
    * - Clock-pin slew at typical
      - 150 ps
      - 119.4 ps, met
-     - tu-3
+     - signoff-8
 
 Board timing
 ============
@@ -546,7 +543,7 @@ SoC's hold requirement plus any board skew of the clock over the data must not
 exceed 0 ns. The four delay cells on each data and valid output are about 2.3 ns at
 the slow corner and 1.0 ns at the fast corner, but with on-chip variation the
 output hold slack at fast came out at +0.118 ns in signoff-2, -0.044 ns in
-signoff-3, +0.072 ns in eco-3 and +0.083 ns in tu-3, so do not count on them.
+signoff-3, +0.072 ns in eco-3 and +0.083 ns in signoff-8, so do not count on them.
 
 .. list-table::
    :header-rows: 1
@@ -559,44 +556,44 @@ signoff-3, +0.072 ns in eco-3 and +0.083 ns in tu-3, so do not count on them.
    * - Pixel input setup, slow
      - 6.5 ns
      - Met, as is setup on every path
-     - tu-3
+     - signoff-8
    * - Pixel input hold, slow
      - 1.0 ns
      - +0.108 ns, met
-     - tu-3
+     - signoff-8
    * - Output setup, slow
      - 4.0 ns
      - +0.907 ns, met
-     - tu-3
+     - signoff-8
    * - Output hold, fast
      - 0 ns
      - +0.083 ns, met
-     - tu-3
+     - signoff-8
    * - SPI input hold, fast
      - 0 ns
      - Met, as is hold on every path
-     - tu-3
+     - signoff-8
    * - ``spi_miso`` setup, slow
      - 18 ns
      - Met, as is setup on every path
-     - tu-3
+     - signoff-8
    * - ``spi_cs_n`` recovery and removal
      - 
      - Met. Recovery +1.506 ns at slow (worst of every reset path), removal
        +0.877 ns at slow and +0.298 ns at fast
-     - tu-3
+     - signoff-8
    * - ``irq`` and ``rst_n`` maximum delay
      - 8.0 ns
      - Met
-     - tu-3
+     - signoff-8
    * - Pixel inputs in capture, both corners
      - 25% of the period
      - Met
-     - tu-3
+     - signoff-8
    * - Clock skew at the port registers in shift, slow
      - 1.2 ns
      - 1.120 ns, met
-     - tu-3
+     - signoff-8
 
 Reset and start-up
 ==================
@@ -715,23 +712,23 @@ Test results
      - Run
    * - Scan shift simulation of the final netlist
      - Every chain passes
-     - tu-3
+     - signoff-8
    * - Scan capture simulation of the final netlist, each domain pulsed
      - No flop of a domain that was not pulsed changes
-     - tu-3
+     - signoff-8
    * - BIST simulation of the final netlist
      - BIST_STATUS 0x0001 on good memories, and each planted fault flagged in
        its own memory
-     - tu-3
+     - signoff-8
    * - Functional frame at speed on the final netlist
      - Passes
-     - tu-3
+     - signoff-8
    * - Shift hold, slow and fast
      - +0.259 ns and +0.086 ns, met
-     - tu-3
+     - signoff-8
    * - Capture setup and hold
      - Setup +0.485 ns at slow and hold +0.030 ns at fast, met
-     - tu-3
+     - signoff-8
 
 Power
 =====
@@ -753,20 +750,20 @@ supplies.
      - Run
    * - Power on the power-virus run
      - 
-     - 112.90 mW
-     - signoff-7
+     - 112.93 mW
+     - signoff-8
    * - Static IR drop on each core rail at that power
      - 1.6%
      - VDD 0.68%, VSS 0.63%
-     - signoff-7
+     - signoff-8
    * - Static IR drop at 1.25 times that power
      - 24 mV (2%)
-     - VDD 10.21 mV, VSS 9.47 mV
-     - signoff-7
+     - VDD 10.22 mV, VSS 9.48 mV
+     - signoff-8
    * - Current density at 1.25 times that power
      - 70% of the technology LEF's DC limits
      - Worst on Metal1 of VSS, 0.419 mA/um, 59.9% of that limit
-     - signoff-7
+     - signoff-8
 
 Hand-off views
 ==============
@@ -803,10 +800,10 @@ another.
      - Checksums of every view, for you to check after each copy
 
 The final database comes from the timing ECO and the touch-up round on the
-routed design. The committed Liberty views are tu-3's, written from its final
-database with its sign-off extraction, and the LEF and SDC views are the same
-as eco-3's, since the touch-up moves no port and changes no constraint. The views are built from the checkout, and the GDS,
-netlists and SPEF are never committed.
+routed design. The LEF, Liberty and SDC views committed in release 1.0 equal
+those that signoff-8 built from the release commit, and the GDS, netlists
+and SPEF are built, never committed. *Release 1.0* gives the SHA-256 of every view of
+that run.
 
 .. list-table::
    :header-rows: 1
@@ -818,10 +815,10 @@ netlists and SPEF are never committed.
    * - DRC with the kit's deck
      - Clean. The markers where a bond pad meets its I/O cell lie inside
        the kit's black boxes and are not counted.
-     - signoff-7
+     - signoff-8
    * - LVS
      - 26 of 26 items pass
-     - signoff-7
+     - signoff-8
 
 Pending items
 =============
@@ -837,14 +834,8 @@ stand in the sign-off pending list (``signoff/pending``) with their causes.
      - Figure
      - Effect on you
    * - Slew at slow
-     - 26 misses (tu-3): the 20 bond pads of the outputs and 6 inputs of two
-       line-buffer RAMs, worst 0.794 ns against the RAM's 0.595 ns
+     - 26 misses (signoff-8): the 20 bond pads of the outputs and 6 inputs
+       of two line-buffer RAMs, worst 0.794 ns against the RAM's 0.595 ns
      - The bond-pad edges follow your 10 pF load and the output pad's drive,
        as the output budgets already assume. The RAM inputs are internal,
        and their timing is less certain than the slack shows.
-   * - Whole sign-off of the current layout
-     - tu-3 ran timing, clock, electrical, antenna and routing checks and
-       the netlist simulations
-     - DRC, LVS, power and IR drop rest on the layout of signoff-7, which
-       differs from tu-3 by 256 cells and a reroute. Check that the views
-       you receive come from a run that covers both.

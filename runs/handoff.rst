@@ -183,3 +183,44 @@ layout: the DDR proof, the scan (30 s), BIST (73 s), four-state (13 s),
 capture (176 s) and output-frame (25 s) simulations of the final netlist,
 the clock report at both corners, the floorplan and routing-layer checks
 and the power maps.
+
+
+Views and simulations of signoff-8 (release 1.0)
+================================================
+
+Run signoff-8, ``make NUM_CORES=8 signoff`` from a clean clone of commit
+6a70443, built the views of release 1.0 from its own extraction. Their
+SHA-256 sums are in *Release 1.0* (``doc/release.rst``). The run's
+``rebuilt`` check found the committed LEF, Liberty and SDC views equal to the
+build. The five netlist simulations passed on its final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Result
+     - Time
+   * - Scan shift through all eight chains at 25 MHz
+     - pass
+     - 34 s
+   * - Memory BIST at 115 MHz
+     - Good memories give BIST_STATUS 0001 and the done interrupt 10,294
+       core cycles after the bist_run write. The planted faults are
+       reported: memory 6 bit 13 of word 37 stuck at 1 (0403), memory 9 bit
+       5 of word 300 stuck at 0 (2003), memory 10 bit 62 of word 63 stuck at
+       1 (4003)
+     - 75 s
+   * - Four-state start-up
+     - pass
+     - 14 s
+   * - Scan capture, one domain a procedure
+     - pass; pulsing spi_sclk, 15 of 65 flops captured a new value, 0
+       unknown, and no held flop unloaded a changed bit
+     - 162 s
+   * - At-speed output frame
+     - pass
+     - 22 s
+
+The commit after the release made the flow's touch-up round add the
+memory-input buffers of run tu-7, and the committed Liberty views are now
+tu-7's (``handoff/README.rst``).

@@ -464,3 +464,55 @@ The hand-off views' checksums are in *Hand-off evidence*. The touch-up
 round of commit 0cfe0c1, which follows this layout, clears the hold miss
 and most slew misses (runs tu-3 and tu-4 in *Timing and electrical ECO in
 the chain*); its own clean-checkout run has not been made.
+
+signoff-8 (release 1.0)
+-----------------------
+
+signoff-8 is ``make NUM_CORES=8 signoff`` from a clean clone of commit
+6a70443 into an empty build folder, with runs of four to eight threads in
+other folders beside it. Synthesis to the detailed route took 1 h 05 min, the ECO rounds 47 min,
+the extraction and touch-up 36 min, the final views and GDS 17 min, and the
+hand-off views and checks 2 h 25 min, 5 h 11 min in all. Its
+``post_eco`` DEF and netlist equal signoff-7's final ones, and its final DEF
+and netlist equal tu-3's, byte for byte, so the touch-up round repeats tu-3
+exactly, and this run adds the whole sign-off of that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, structure, equivalence, RTL, crossings (13 of 13), coverage, goals
+     - pass
+   * - bench, gate-level simulation, mutants
+     - 17 of 17, 24 of 24, 26 of 30 (all) and 16 of 20 (control)
+   * - placement, macros, grid, corners, parasitics, power, IR drop
+     - pass; 112.93 mW, drop 0.68% on VDD and 0.63% on VSS at that power, 10.22 mV and 9.48 mV at 1.25 times
+   * - constraints, exceptions, sdc
+     - pass
+   * - LVS
+     - 26 of 26
+   * - DRC
+     - clean, 3 of 3 items (863 rules and density); the markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted
+   * - antenna
+     - pass, 0 nets
+   * - slack
+     - pass, 66 of 66: setup +0.485 ns at slow; hold +0.108 ns at slow and +0.030 ns at fast
+   * - clocks
+     - pass: clock slew 119.4 ps at typical, shift port skew 1.120 ns, pixel port registers within 0.387 ns
+   * - electrical
+     - 26 slew misses at slow (20 bond pads, 6 line-buffer RAM inputs, worst 0.794 ns against 0.595 ns), 25 at typical, 26 at fast; capacitance and fanout met; open under its pending row
+   * - routing
+     - the top-layer 'tool:' row only
+   * - rebuilt
+     - pass: the committed views (tu-3's Liberty, the LEF and SDC) equal the build
+
+The verdict is SIGNOFF OPEN with 27 checks passed (open: routing and
+electrical, each under its pending row; not applicable: lock, frozen, levels,
+faults, record). ``runs/signoff.csv`` is its record. Every project script
+that follows passes: the DDR proof, the five netlist simulations, the clock
+report at both corners (skew 0.571/0.275 ns, insertion 2.862/1.277 ns at
+slow/fast), the floorplan and routing-layer checks and the power maps, whose
+pictures in this folder are this run's. This run is release 1.0
+(*Release 1.0*, ``doc/release.rst``), which gives the hand-off views'
+checksums.
