@@ -870,7 +870,12 @@ with the pixel clock's mean. It also moves each register whose clock edge is
 slow to a nearer leaf of the same level, and repairs setup and then hold with
 80 ps of margin. The shift and capture rounds repair hold in their own
 modes. The capture round routes every signal net again from a new global
-route. The touch-up round then reads sign-off's extraction of that route and
+route. The touch-up round then reads sign-off's extraction of that route.
+First it gives each memory input whose driver lies beyond a macro (the
+straight line between them crosses a macro's outline) a buffer of its own
+beside the pin, and makes the driver the strongest buffer where the pin's
+edge exceeds 0.45 ns, since those wires run round the macro's end. Release
+1.0 (commit 6a70443) was built without this step. Then it
 repairs every driver whose slew exceeds 0.64 ns, 15% under the limit. A
 buffer or inverter is sized up, any other driver gets a strong buffer
 beside it, and the strongest buffer gets one halfway to its loads. It

@@ -116,10 +116,10 @@ if {$mode eq "electrical"} {
   release_forwarded_outputs
 } elseif {$mode eq "touchup"} {
   # Memory inputs beyond a macro (runs tu-5 and tu-7)
-  # Off unless MEMORY_INPUT_BUFFERS is 1: the round of release 1.0 runs
-  # without it, and its committed views and clean-checkout run are tu-3's.
+  # On unless MEMORY_INPUT_BUFFERS is 0, which gives the round of release
+  # 1.0 (run signoff-8, tu-3's layout).
   set split {}
-  if {[info exists ::env(MEMORY_INPUT_BUFFERS)] && $::env(MEMORY_INPUT_BUFFERS)} {
+  if {![info exists ::env(MEMORY_INPUT_BUFFERS)] || $::env(MEMORY_INPUT_BUFFERS)} {
     step "buffer memory inputs beside their pins"
     set split [buffer_memory_inputs_across_macros sg13g2_buf_8 0.45]
   }

@@ -9,13 +9,14 @@ session on the saved database. A record in this folder gives the paths, the caus
 and the fix for each run that decided something.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record`` in
-``make signoff``; ``placed.png`` and ``routed.png`` by ``make picture``
+``make signoff`` (run signoff-8); ``placed.png`` and ``routed.png`` by ``make picture``
 (``scripts/layout_picture.tcl``); ``ir_drop_vdd.png``, ``ir_drop_vss.png``,
 ``current_vdd.png`` and ``current_vss.png`` by ``scripts/power_maps.py`` from
-sign-off's supply analysis of run signoff-7; ``timing-t13.rst`` by
+sign-off's supply analysis of run signoff-8; ``timing-t13.rst`` by
 ``scripts/timing_table.py`` from t13's report, ``timing-eco-3.rst``
-from eco-3's and ``timing-tu-3.rst`` from tu-3's. ``placed.png`` shows place-4 and ``routed.png`` the routed
-layout of run eco-3.
+from eco-3's, ``timing-tu-3.rst`` from tu-3's and ``timing-signoff-8.rst``
+from signoff-8's. ``placed.png`` shows place-4 and ``routed.png`` the routed
+layout of run signoff-8 (release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +454,7 @@ layout of run eco-3.
      - eco.rst
    * - tu-7
      - ae47ce5
-     - as tu-5, with the driver of each cut net made the strongest buffer where the pin's extracted edge was over 0.45 ns (92 drivers); in the flow behind ``MEMORY_INPUT_BUFFERS=1``, off by default; the same sign-off checks
+     - as tu-5, with the driver of each cut net made the strongest buffer where the pin's extracted edge was over 0.45 ns (92 drivers); repeated at 8 threads with the same final DEF, in the flow by default after release 1.0; the same sign-off checks and hand-off Liberty views
      - +0.399 (func, capture, bist)
      - 0
      - +0.065 (func, slow); +0.050 (fast)
@@ -471,3 +472,13 @@ layout of run eco-3.
      - 0 router markers, 0 antenna; DRC clean; LVS 26 of 26
      - 1,236,073
      - signoff.rst, handoff.rst
+   * - signoff-8
+     - ae47ce5
+     - ``make NUM_CORES=8 signoff`` from a clean clone of 6a70443 into an empty build folder, tu-3's layout byte for byte; SIGNOFF OPEN with 27 checks passed; release 1.0
+     - +0.485 (func, capture, bist)
+     - 0
+     - +0.108 (func, slow); +0.030 (func, fast)
+     - 0 congested cells
+     - 0 router markers, 0 antenna; DRC clean; LVS 26 of 26
+     - 1,241,405
+     - signoff.rst, handoff.rst, doc/release.rst

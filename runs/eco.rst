@@ -469,14 +469,14 @@ sign-off checks as tu-3.
   item pass as in tu-3. Cell area 1,251,041 um2 (tu-3: 1,241,405).
 
 The memory pins are cleared at their cause in tu-5 and tu-7, and tu-7 leaves
-the fewest misses: 23 at slow against tu-3's 26, none on a memory. It is in
-``flow/stages.tcl`` (``buffer_memory_inputs_across_macros``), but the round
-calls it only with ``MEMORY_INPUT_BUFFERS=1``, and the flow of release 1.0
-runs without it: tu-7 ran at 4 threads where ``make`` runs 8, so its layout
-is not what a clean build gives, and neither its committed views nor a
-clean-checkout run of it exist yet. The three core pins are the same cause
-on nets without a memory load; the same cut applied to any load beyond a
-macro is the next attempt.
+the fewest misses: 23 at slow against tu-3's 26, none on a memory. Repeated
+at 8 threads, as ``make`` runs it, tu-7 gave the same final DEF byte for
+byte and the same sign-off figures. ``buffer_memory_inputs_across_macros``
+in ``flow/stages.tcl`` is now part of the round unless
+``MEMORY_INPUT_BUFFERS=0``, which gives release 1.0's round, and the
+committed Liberty views are tu-7's. No clean-checkout run of this flow
+exists yet. The three core pins are the same cause on nets without a memory
+load; the same cut applied to any load beyond a macro is the next attempt.
 
 
 Bond pads of the output nets

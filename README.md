@@ -11,57 +11,71 @@ flow scripts and sign-off configuration, from specification to GDS.
 
 ![Routed design](runs/routed.png)
 
-IR drop at 1.25 times the power-virus power (run signoff-7): `runs/ir_drop_vdd.png`.
+IR drop at 1.25 times the power-virus power (run signoff-8): `runs/ir_drop_vdd.png`.
 
-The design is not signed off. signoff-7 is `make NUM_CORES=8 signoff` from a
-clean clone of commit fa1f5e9 into an empty build folder: the flow to GDS
-with the timing ECO in the chain, the hand-off views, the sign-off command and
-the project's own scripts, in 4 h 52 min. Its verdict is SIGNOFF OPEN with 26
-checks passed, DRC, LVS, antenna, IR and the rebuilt views among them; slack,
-electrical and routing stay open under their pending rows. Its layout is
-eco-3's byte for byte, and the layout picture shows it. The current flow
-(commit 0cfe0c1) adds a touch-up round after the ECO's reroute, which repairs
-slew and hold on sign-off's extraction and routes again. Run tu-3 ran that
-round on signoff-7's rerouted database at 8 threads, as `make` does, followed
-by sign-off's parasitics, slack, clocks, electrical, antenna and routing
-checks, the clock report and the netlist simulations. A clean-checkout run of
-the current commit, which gives DRC, LVS and IR on tu-3's layout, has not
-been made yet, and release 1.0 waits for it.
+Release 1.0 is commit 6a70443, built and checked by run signoff-8: `make
+NUM_CORES=8 signoff` from a clean clone into an empty build folder, the flow to
+GDS with the timing ECO and its touch-up round, the hand-off views, the
+sign-off command and the project's own scripts, in 5 h 11 min. The verdict
+is SIGNOFF OPEN with 27 checks passed. The release is not signed off: the slew misses at the bond
+pads and at six line-buffer memory inputs stay open, and so does the routing
+top-layer item, which the command cannot judge on this padded die. Its
+layout is tu-3's byte for byte, and the picture above shows it. See
+[Release 1.0](doc/release.rst) for the run, the open rows and the views'
+checksums.
+
+Since the release, the flow on `main` buffers every memory input whose driver
+lies beyond a macro, and `make signoff` runs a bond-pad stand-in check. Run
+tu-7 ran that round on the release's rerouted database, at 4 threads and
+again at 8 with the same final DEF. No memory pin was over its limit, and 23
+slew misses remained at slow against the release's 26: the 20 bond pads and
+3 core pins. Setup was +0.399 ns and hold +0.065 ns at slow and +0.050 ns at
+fast, and every clock item was met (runs/eco.rst). The committed Liberty
+views are tu-7's. No clean-checkout run of this flow exists yet;
+`MEMORY_INPUT_BUFFERS=0` gives the release's round.
 
 ## Targets and measured results
 
-Timing is sign-off's, on extracted parasitics with 5% OCV, one mode and corner
-a session. Figures of the current flow are tu-3's (commit 0cfe0c1), and the
-layout checks are signoff-7's (commit fa1f5e9), on the layout before the
-touch-up.
+The figures come from run signoff-8 of commit 6a70443 (release 1.0).
+Timing is sign-off's, on extracted parasitics with 5% OCV, one mode and
+corner a session.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | func, capture and bist setup +0.485 ns, met (signoff-7: +0.356 ns) | tu-3, signoff-7 |
-| hold at slow and fast, 50 ps uncertainty | +0.108 ns at slow, +0.030 ns at fast, shift +0.086 ns at fast, met (signoff-7: -0.005 ns at fast on 1 endpoint, a line-buffer RAM's data pin) | tu-3, signoff-7 |
-| skew 0.6 ns, insertion 3.5 ns from the pad | skew 0.571 ns slow, 0.275 ns fast; insertion 2.862 ns slow, 1.277 ns fast; met | tu-3 (scripts/clock_report.tcl) |
-| pixel input 6.5 ns max, 1.0 ns min | setup and hold met at every corner (hold +0.108 ns at slow); the pixel clock's port registers within 0.387 ns of its mean against 0.6 ns; met | tu-3 |
-| pixel output 4.0 ns before each edge, hold 0 | output setup +0.907 ns at slow, hold +0.083 ns at fast; met | tu-3 |
-| clock-pin slew 150 ps at typical | 119.4 ps, met | tu-3 |
-| scan shift at 25 MHz, port registers | shift port skew 1.120 ns against 1.2 ns, met | tu-3 |
-| slew, capacitance and fanout | 26 slew misses at slow (the 20 bond pads of the outputs and 6 line-buffer RAM inputs, worst 0.794 ns against 0.595 ns); capacitance and fanout met; missed (signoff-7: 493 slew and 3 capacitance misses) | tu-3, signoff-7 |
-| one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | signoff-7 bench |
+| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | func, capture and bist setup +0.485 ns, met | signoff-8 |
+| hold at slow and fast, 50 ps uncertainty | +0.108 ns at slow, +0.030 ns at fast, shift +0.086 ns at fast, met | signoff-8 |
+| skew 0.6 ns, insertion 3.5 ns from the pad | skew 0.571 ns slow, 0.275 ns fast; insertion 2.862 ns slow, 1.277 ns fast; met | signoff-8 (scripts/clock_report.tcl) |
+| pixel input 6.5 ns max, 1.0 ns min | setup and hold met at every corner (hold +0.108 ns at slow); the pixel clock's port registers within 0.387 ns of its mean against 0.6 ns; met | signoff-8 |
+| pixel output 4.0 ns before each edge, hold 0 | output setup +0.907 ns at slow, hold +0.083 ns at fast; met | signoff-8 |
+| clock-pin slew 150 ps at typical | 119.4 ps, met | signoff-8 |
+| scan shift at 25 MHz, port registers | shift port skew 1.120 ns against 1.2 ns, met | signoff-8 |
+| slew, capacitance and fanout | 26 slew misses at slow: the 20 bond pads of the outputs and 6 line-buffer RAM inputs, worst 0.794 ns against 0.595 ns; 25 at typical and 26 at fast; capacitance and fanout met; missed | signoff-8 |
+| one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | signoff-8 bench |
 | corrected pixel within two line times plus 44 core cycles | worst 29.2 core cycles beyond two line times | bench test=latency |
-| static IR drop 2% at 1.25 times the power-virus power | VDD 10.21 mV (0.85%), VSS 9.47 mV (0.79%), fed by the five core pads of each rail | signoff-7 (scripts/power_maps.py) |
-| current density under 70% of the LEF's DC limits at that power | worst Metal1 of VSS at 59.9% of that bound | signoff-7 (scripts/power_maps.py) |
-| about 31,000 cells | 49,603 synthesized at radius 6 (61,638 at radius 10 on the freeze RTL); 71,271 placed cells after the touch-up | signoff-7, synth-radius, tu-3 |
-| 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.5% after the touch-up | signoff-7, tu-3 |
-| bench, coverage, mutants | bench 17 of 17 items on RTL and 24 of 24 on the netlists, coverage passes, mutants 26 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-7 |
-| DRC, LVS, GDS with seal ring and fill | DRC clean (the markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted), LVS 26 of 26, antenna clean | signoff-7 |
-| power | 112.90 mW on the power-virus run | signoff-7 |
-| hand-off views | the full set built by `make signoff` (checksums in runs/handoff.rst), and the committed LEF, Liberty and SDC equal to the build; the committed Liberty views are now tu-3's | signoff-7, tu-3 |
+| static IR drop 2% at 1.25 times the power-virus power | VDD 10.22 mV (0.85%), VSS 9.48 mV (0.79%), fed by the five core pads of each rail | signoff-8 (scripts/power_maps.py) |
+| current density under 70% of the LEF's DC limits at that power | worst Metal1 of VSS at 59.9% of that bound | signoff-8 (scripts/power_maps.py) |
+| about 31,000 cells | 49,603 synthesized at radius 6 (61,638 at radius 10 on the freeze RTL); 71,271 placed cells after the touch-up | signoff-8, synth-radius |
+| 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.5% | signoff-8 |
+| bench, coverage, mutants | bench 17 of 17 items on RTL and 24 of 24 on the netlists, coverage passes (99.42% of lines, 99.25% of branches), mutants 26 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-8 |
+| DRC, LVS, GDS with seal ring and fill | DRC clean, 863 rules and density (the markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted); LVS 26 of 26; antenna clean | signoff-8 |
+| power | 112.93 mW on the power-virus run | signoff-8 |
+| hand-off views | the full set built by `make signoff` (checksums in doc/release.rst), and the LEF, Liberty and SDC committed in the release equal to the build (on `main` the Liberty views are now tu-7's) | signoff-8 |
 
 The routing top-layer item of the sign-off command counts port pins, and the
 45 signal ports are the bond pads' pins on TopMetal2, so it cannot serve this
-padded die (tried again with signoff 1.6d on eco-3 and tu-3, same result). `scripts/check_routing_layers.tcl`
+padded die (tried again with signoff 1.6d on eco-3, tu-3 and signoff-8, same result). `scripts/check_routing_layers.tcl`
 stands in: every signal and clock wire and via of the routed database lies on
 Metal1 to Metal5, the bond-pad connections aside. It runs in `make signoff`,
-passes on signoff-7, and fails on a TopMetal1 segment added to one net.
+passes on signoff-8, and fails on a TopMetal1 segment added to one net.
+
+The command also judges the output nets' bond pads against the design's
+0.75 ns slew bound, and refuses them under `[[timing.macro_pin]]`, where the
+output pads' own pins on the same nodes are listed for the 10 pF board load.
+`scripts/check_bond_pads.tcl` stands in for those pins: each bond pad must
+see an edge no slower than its listed pad pin at slow, typical and fast. It
+passes on the release layout and fails when 2 kOhm is put between a pad and
+its bond pad. It runs in `make signoff` from the commit after the release. The electrical pending row
+stays a row of the design while memory or core pins miss too.
 
 ## RTL freeze
 
@@ -84,32 +98,34 @@ Closed:
 
 - The whole design at full size (radius 6, 39 SAD units) from a clean
   checkout to a GDS with the kit's seal ring, metal fill and the project's
-  density fill, at the frozen outline, with the timing ECO in the chain
-  (signoff-7). In that run every check of the sign-off command passes but
-  the three under pending rows: DRC, LVS, antenna, equivalence, the RTL
-  match, crossings, power, static IR drop, the grid, placement, macros,
-  constraints, exceptions, corners, clocks, the bench on RTL and netlists,
-  coverage, mutants and the rebuilt views. The project's DDR proof, its scan,
-  BIST, four-state, capture and output-frame simulations, clock report,
-  floorplan, routing-layer checks and power maps pass too.
-- Timing of the current flow (tu-3): setup and hold in every mode at every
-  corner, the pixel input and output budgets, and every clock check
-  (clock-pin slew, the pixel clock's port registers and the shift port
-  registers). The core clock tree meets 0.6 ns of skew and 3.5 ns of
-  insertion at both corners on extracted wires. Capacitance, fanout,
-  antennas and router violations are clean, and the five netlist
-  simulations pass on its netlist.
+  density fill, at the frozen outline, with the timing ECO and its touch-up
+  round in the chain (signoff-8, release 1.0). In that run every check of
+  the sign-off command passes but the two under pending rows: DRC, LVS,
+  antenna, slack, clocks, equivalence, the RTL match, crossings, power,
+  static IR drop, the grid, placement, macros, constraints, exceptions,
+  corners, the bench on RTL and netlists, coverage, mutants and the rebuilt
+  views. The project's DDR proof, its scan, BIST, four-state, capture and
+  output-frame simulations, clock report, floorplan, routing-layer checks
+  and power maps pass too.
+- Timing: setup and hold in every mode at every corner, the pixel input and
+  output budgets, and every clock check (clock-pin slew, the pixel clock's
+  port registers and the shift port registers). The core clock tree meets
+  0.6 ns of skew and 3.5 ns of insertion at both corners on extracted wires.
+  Capacitance and fanout are met.
+
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Electrical: 26 slew misses at slow (tu-3, against 493 in signoff-7). 20
-  are the bond pads of the output nets, which carry the 10 pF board load:
-  the sign-off command judges them against the design's 0.75 ns bound and
-  refuses them under `[[timing.macro_pin]]`, where the pads' own pins are
-  listed, since a bond pad is neither a macro nor a pad cell. 6 are inputs of
-  two line-buffer RAMs, fed through wire buffers into the macro column,
-  which the touch-up's reroute pushes back over the RAM's 0.595 ns. A margin
-  on those pins (run tu-4) moved the misses to other pins of the same RAM
-  and was not kept (runs/eco.rst).
+- Electrical: 26 slew misses at slow (signoff-8, against 493 in signoff-7).
+  20 are the bond pads of the output nets, which carry the 10 pF board load
+  (a tool limit, with `scripts/check_bond_pads.tcl` standing in since the
+  release, above). 6 are inputs of two line-buffer RAMs whose drivers lie
+  beyond a macro pair, so their wires run round the pair's end, and the
+  touch-up's reroute pushes them back over the RAM's 0.595 ns. A margin on
+  the memory pins (tu-4), buffers beside the pins (tu-5, tu-7) and buffers
+  at the pair's end (tu-6) were tried (runs/eco.rst). tu-7 clears every
+  memory pin and leaves 3 core pins on nets that cross the same pair. It
+  is the flow on `main` since the release, and its own clean-checkout run
+  is still to be made.
 - The routing top-layer item ('tool:' row, above).
 - The power-virus hot spots are not cleared, though the limit is met with
   margin. Metal5 straps over the rows and TopMetal1 stripe pairs beside the
@@ -117,10 +133,6 @@ Open, each listed in `signoff/pending` with its figure and cause:
   0.3 mV, since most of the drop builds up above Metal1
   (runs/ir-hotspots.rst). Neither is in the flow, and clock buffers were not
   spread.
-- A clean-checkout `make signoff` of the current commit, which gives DRC,
-  LVS and IR on tu-3's layout. signoff-7 took 4 h 52 min, and the touch-up
-  round adds its extraction (about 5 minutes) and 31 minutes at 8 threads.
-  Release 1.0 waits for it.
 
 ## Using the repository
 
@@ -131,7 +143,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 | `make final`, `make gds` | final views and the GDS with seal ring and fill |
 | `make handoff` | the hand-off views in `build/langresse/handoff/` (LEF, Liberty per corner, netlists, SPEF, SDC per mode, GDS, SHA256SUMS), from the parasitics of the last sign-off run; `make signoff` builds them itself |
 | `python3 scripts/timing_table.py REPORT --run NAME --commit COMMIT --out FILE` | the timing summary per mode and corner of a sign-off report |
-| `make eco` | the timing ECO on the routed database, in its electrical, functional, shift and capture rounds, and the touch-up round on sign-off's extraction of the rerouted design; `make final` builds on it |
+| `make eco` | the timing ECO on the routed database, in its electrical, functional, shift and capture rounds, and the touch-up round on sign-off's extraction of the rerouted design with the memory-input buffers of run tu-7 (`MEMORY_INPUT_BUFFERS=0` leaves them out, as in release 1.0); `make final` builds on it |
 | `make signoff` | rebuilds the layout to GDS and runs `signoff run` with the project's own checks |
 | `make proofs` | the formal proof behind the output DDR exception |
 | `make check-floorplan`, `make picture` | the floorplan check and the layout pictures |
@@ -153,5 +165,6 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 - [Design review](doc/design_review.rst): the plan review's findings and what
   covers each
 - [Integration notes](doc/integration.rst)
+- [Release 1.0](doc/release.rst): the release commit, its run, the open rows and the views' checksums
 - [Runs](runs/README.rst): the table of runs and the records of those that
   decided something
