@@ -542,3 +542,13 @@ layout of run signoff-8 (release 1.0).
      - 0 router markers, 0 antenna; DRC clean; LVS 26 of 26; 23 slew misses (20 bond pads, 3 core pins)
      - 1,251,041
      - signoff.rst
+   * - mutants-3
+     - ae47ce5
+     - sign-off's design, bench, mutants and coverage checks on commit b7767dd at 4 threads, with the eight survivors of signoff-9 applied by hand and traced: 26 of 30 (all) and 16 of 20 (control), no new test found
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants.rst
