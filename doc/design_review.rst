@@ -12,7 +12,10 @@ and resets. Bench runs are named by their plusargs. The status gives the result
 of the covering run, or says that it has not run yet. The ten bench runs all
 pass on the design at commit 8a1e397. Run signoff-1 is the sign-off of the
 routed design of commit 79e693c, signoff-2 of a clean checkout of af0905b and
-signoff-3 of a clean checkout of 8a1e397.
+signoff-3 of a clean checkout of 8a1e397. Run signoff-10 is ``make signoff``
+from a clean checkout of commit b7767dd, the last run of the timing closure;
+a status that names it gives that run's figures (runs/signoff.rst and
+runs/timing-signoff-10.rst).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,8 @@ signoff-3 of a clean checkout of 8a1e397.
        frame after each reset, at 50 ns); recovery and removal of ``spi_cs_n``
        in ``func``
      - passed; run signoff-1 gives recovery +17.7 ns and removal +1.45 ns
-       (slow) and +0.49 ns (fast)
+       (slow) and +0.49 ns (fast). In signoff-10 recovery and removal pass in
+       every mode and corner (worst +1.832 ns and +0.286 ns)
    * - R2
      - ``spi_cs_n`` rising 20 ns after the last bit of a write would clear the
        hand-off to the core if the hand-off flops were reset by it.
@@ -79,7 +83,8 @@ signoff-3 of a clean checkout of 8a1e397.
        whose Metal5 straps follow the pin bands
      - Floorplan and placement runs, sign-off macros and grid
      - passed: run signoff-1 macros 15 of 15 and grid 11 of 11 items, and
-       route-1 reaches every flank macro pin with no router marker
+       route-1 reaches every flank macro pin with no router marker; macros
+       and grid pass in signoff-10
    * - R6
      - The 44-cycle latency term was given to the core pipeline alone, but the
        crossings and the window lead take most of it.
@@ -89,8 +94,8 @@ signoff-3 of a clean checkout of 8a1e397.
        stages advance on every cycle with valid bits.
      - Bench run test=latency (pin to pin at 115 MHz core and 50 MHz pixel
        clock, against two line times plus 44 cycles)
-     - passed, worst 26.9 core cycles beyond two line times at 115 MHz
-       (test=latency, commit 30e7c7c)
+     - passed, worst 29.2 core cycles beyond two line times at 115 MHz
+       (test=latency in signoff-10; 26.9 at commit 30e7c7c)
    * - R7
      - A flush at one pair per core cycle outruns the output by about 534
        pairs per 4,096-pixel line, which no FIFO holds. A bench with the core
@@ -129,7 +134,8 @@ signoff-3 of a clean checkout of 8a1e397.
      - bench and netlist simulation passed; run signoff-1 missed setup in
        ``bist`` by 0.907 ns on the collars' compare after the SRAM read, so
        the collars now compare the register at the macro pins (commit
-       522b1d8), and that path no longer leads in signoff-3
+       522b1d8), and that path no longer leads in signoff-3. ``bist``
+       setup passes in signoff-10 (+0.408 ns at slow)
    * - R10
      - A serial minimum over all candidates does not finish before the next
        capture for a one-pixel trailing segment (W = 129 or 3969) or for
@@ -150,8 +156,9 @@ signoff-3 of a clean checkout of 8a1e397.
      - Sign-off timing, output hold in ``func`` at both corners
      - passed in signoff-1 and signoff-2 (hold +0.839 ns slow, +0.118 ns
        fast); missed by 0.044 ns at fast in signoff-3 on the layout of the
-       current RTL, passes in signoff-4, and misses by 0.010 ns at fast in
-       s4b, listed in ``signoff/pending``
+       current RTL, passes in signoff-4, and missed by 0.010 ns at fast in
+       s4b. Passes since the designed tree's DDR branch (review C5):
+       +0.093 ns at fast in signoff-10
    * - R12
      - Cells take about 0.8 mm2, not 0.6, because of 7,000 to 8,000 scan
        flops. The first core size would end near 56% utilization and the SAD
@@ -161,7 +168,7 @@ signoff-3 of a clean checkout of 8a1e397.
        repair, about 1.77 x 2.65 mm with 270 um channels
      - Floorplan and placement runs
      - the frozen outline of 1900.80 by 2850.12 um is built by the flow;
-       52.7% routed in signoff-4
+       52.7% routed in signoff-4 and 52.7% in signoff-10
    * - R13
      - If the pixel clock stops after a sheet, a pair waiting for a later edge
        and the last two lines cannot leave until the next sheet.
@@ -185,7 +192,11 @@ signoff-3 of a clean checkout of 8a1e397.
        timing at 10 pF
      - passed for the pads: run signoff-1 holds the 20 listed pad pins to
        their tables, and output timing at 10 pF meets setup (``spi_miso``
-       +13.3 ns, pixel outputs +0.750 ns)
+       +13.3 ns, pixel outputs +0.750 ns); in signoff-10 output setup is
+       +0.890 ns at slow. The bond pads on the same nets are judged
+       against the 0.75 ns bound, which the command cannot lift for them
+       (the electrical 'tool:' row in ``signoff/pending``);
+       ``scripts/check_bond_pads.tcl`` holds each to its pad pin and passes
    * - R15
      - Input hold binds before the 3.5 ns setup window. The pad falls in
        about 0.7 ns and rises in 0.13 ns, leaving about 0.35 ns for the clock
@@ -196,7 +207,8 @@ signoff-3 of a clean checkout of 8a1e397.
      - Sign-off timing, input hold in ``func`` at both corners
      - missed at the slow corner by 0.065 ns (``write_data_fall[8]``) in
        signoff-1 and by 0.248 ns on 14 falling-edge flops in s4b, whose
-       input branch takes about 1.5 ns after the pad (review C6)
+       input branch took about 1.5 ns after the pad (review C6); passes in
+       signoff-10 (+0.065 ns at slow, ``pix_in_data[3]``)
    * - R16
      - The SPI input delay had no reference edge. Against a falling launch,
        capture on the next rising edge leaves about 0 ns.
@@ -331,8 +343,9 @@ clock tree synthesis. ``make signoff`` runs both on the final netlist.
        input keeps 50% of its own clock's period.
      - Sign-off timing, pixel inputs in ``capture`` at both corners
      - run on s4b: no pixel input is among the capture misses at either
-       corner (sign-off's capture reports); capture still misses on the
-       functional paths, listed in ``signoff/pending``
+       corner (sign-off's capture reports). In signoff-10 ``capture``
+       passes at every corner (setup +0.408 ns at slow, hold
+       +0.049 ns at fast)
    * - T2
      - The clock muxes now switch on ``scan_en``. Lowering ``scan_en`` 10 ns
        after a shift edge, while ``clk`` is still high, gives the pixel and
@@ -354,7 +367,8 @@ clock tree synthesis. ``make signoff`` runs both on the final netlist.
        and 15 SPI flops capture new values. With ``scan_en`` lowered 10 ns
        after the last shift edge, while ``clk`` is high, every branch makes
        one edge too many and 197 to 200 falling-edge pixel flops that were
-       not pulsed unload a wrong bit
+       not pulsed unload a wrong bit. The final netlist of signoff-10 gives
+       the same counts with no held flop changed
    * - T3
      - Crossings bounded only by the 8.0 ns maximum delay race when two
        domains are pulsed in one capture window. A fall pointer launched at
@@ -365,7 +379,8 @@ clock tree synthesis. ``make signoff`` runs both on the final netlist.
      - The capture procedure in the specification, ``capture`` timing in
        sign-off
      - Procedure stated. ``capture`` timing run on s4b, with the crossings
-       bounded as in ``func``; its misses are the functional paths
+       bounded as in ``func``; its misses were the functional paths. In
+       signoff-10 ``capture`` passes with the same bounds
    * - T4
      - Scan never observes the output path behind the test multiplexers: the
        DDR launch muxes, the delay cells, the forwarded clock and the pads of
@@ -381,7 +396,8 @@ clock tree synthesis. ``make signoff`` runs both on the final netlist.
      - passed, 584 of 584 words and every ``pix_out_clk`` phase 10.0 ns.
        With ``pix_out_clk`` tied low in a copy of the netlist no word
        leaves, and with ``pix_out_data[12]`` tied low 154 words differ.
-       The bench run passes on RTL with 8,395 edges compared
+       The bench run passes on RTL with 8,395 edges compared. On the final
+       netlist of signoff-10: 584 of 584 words, every phase 10.0 ns
 
 The review also found sound that the clock gates' test enable on ``scan_en``
 sits on no muxed branch, and that test mode replaces the SPI frame reset with
@@ -422,7 +438,8 @@ as it stood then.
      - fixed in run t12 (flow of c75cbca): the east flank cut into four
        bands, each fed beside its channel, and a wide rule on the upper clock
        nets give 0.595/0.302 ns of skew and 2.829 ns of insertion at
-       slow/fast on extracted wires (s4b: 1.175/0.604 and 3.696 ns)
+       slow/fast on extracted wires (s4b: 1.175/0.604 and 3.696 ns); in
+       signoff-10 0.546/0.265 ns of skew and 2.859/1.276 ns of insertion
    * - C2
      - Most leaf clock wiring is on Metal2 and Metal3 (about 123 mm against
        26 mm on Metal4 and Metal5), while the estimate takes Metal4 and
@@ -431,9 +448,11 @@ as it stood then.
      - Balance on routed parasitics, or estimate leaf nets with the lower
        layers.
      - Per-layer clock wire length after global route
-     - open. The upper nets now carry a rule of double width and spacing on
-       Metal4 and Metal5, which brought the extracted arrivals within the
-       targets (run t12); the leaf nets keep the default rule
+     - open: the estimate is unchanged. The upper nets now carry a rule of
+       double width and spacing on Metal4 and Metal5, which brought the
+       extracted arrivals within the targets (run t12); the leaf nets keep
+       the default rule, and the ECO rounds work on sign-off's extraction.
+       The clock report on extracted wires meets both targets in signoff-10
    * - C3
      - The stock builder's SPI root drove 16 buffers, twice the fanout limit.
      - medium
@@ -450,7 +469,7 @@ as it stood then.
      - fixed in run t13: the input mux takes clk from the trunk's end; shift
        port skew 1.189 ns against 1.2 ns (t12: 2.61 ns). After the ECO the
        figure follows the reroute: 1.112 ns in eco-3, 1.285 ns in
-       signoff-6
+       signoff-6, 1.093 ns in signoff-10
    * - C5
      - The DDR mux selects of data and forwarded clock hang on different
        stock leaves (0.24 ns against 0.50 ns at slow), leaving +0.04 ns of
@@ -460,7 +479,7 @@ as it stood then.
      - Sign-off output hold at fast
      - fixed in run t13: the DDR launch cells hang from a branch of their own
        at the output mux; output hold passes at both corners (s4b -0.010 ns,
-       eco-3 +0.072 ns at fast)
+       eco-3 +0.072 ns, signoff-10 +0.093 ns at fast)
    * - C6
      - The pixel input branch takes 1.57 ns after the pad, against about
        0.35 ns of budget, because its root sits at the input FIFO's centroid
@@ -474,7 +493,9 @@ as it stood then.
        capture flops and hold repair on the extraction. In eco-3 the port
        registers lie within 0.391 ns of the mean and input hold passes
        (+0.102 ns at slow); signoff-6 missed hold by 0.094 ns on one FIFO
-       scan-in pin on its own reroute
+       scan-in pin on its own reroute. In signoff-10 input hold passes
+       (+0.065 ns at slow) and the port registers lie within 0.384 ns
+       of the mean
    * - C7
      - The functional and BIST clock pins of five memories hung on
        different leaves (44 ps apart on one).

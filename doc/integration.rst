@@ -9,7 +9,7 @@ chip over SPI at the north pads. The core clock, the reset and the test pins
 enter at the south. The pins and registers are specified in *Langresse-STC
 interface*, and the design behind them in *Langresse-STC specification*.
 
-This note describes release 1.0 (commit 6a70443), which is not signed off.
+This note describes release 1.1 (commit b7767dd), which is not signed off.
 Section Pending items lists every target that is still missed and what it
 means for your board. Each measured figure below names the run that gave it,
 as listed in *Runs*, and the figures stand in tables so that a later run can
@@ -22,11 +22,11 @@ replace them row by row. One run supplies them:
    * - Run
      - Layout
      - Figures taken from it
-   * - signoff-8
+   * - signoff-10
      - Placement place-4 at the frozen outline, routed with the banded clock
-       tree, finished by the timing ECO and its touch-up round, built by
-       ``make signoff`` from a clean checkout of the release commit; the same
-       layout as run tu-3, byte for byte
+       tree, finished by the timing ECO, its touch-up round and the last slew
+       round, built by ``make signoff`` from a clean checkout of the release
+       commit; the same layout as run tu-12, byte for byte
      - Timing, clock tree, electrical rules, netlist simulations, DRC, LVS,
        power and IR drop
 
@@ -469,16 +469,16 @@ The core clock tree is measured from the pin of the ``clk`` pad cell.
      - Run
    * - Skew at slow and fast
      - 0.6 ns
-     - 0.571 ns and 0.275 ns, met
-     - signoff-8
+     - 0.546 ns and 0.265 ns, met
+     - signoff-10
    * - Insertion delay at slow and fast
      - 3.5 ns
-     - 2.862 ns and 1.277 ns, met
-     - signoff-8
+     - 2.859 ns and 1.276 ns, met
+     - signoff-10
    * - Clock-pin slew at typical
      - 150 ps
-     - 119.4 ps, met
-     - signoff-8
+     - 120.6 ps, met
+     - signoff-10
 
 Board timing
 ============
@@ -543,7 +543,8 @@ SoC's hold requirement plus any board skew of the clock over the data must not
 exceed 0 ns. The four delay cells on each data and valid output are about 2.3 ns at
 the slow corner and 1.0 ns at the fast corner, but with on-chip variation the
 output hold slack at fast came out at +0.118 ns in signoff-2, -0.044 ns in
-signoff-3, +0.072 ns in eco-3 and +0.083 ns in signoff-8, so do not count on them.
+signoff-3, +0.072 ns in eco-3, +0.083 ns in signoff-8 and +0.093 ns in signoff-10, so do
+not count on them.
 
 .. list-table::
    :header-rows: 1
@@ -556,44 +557,44 @@ signoff-3, +0.072 ns in eco-3 and +0.083 ns in signoff-8, so do not count on the
    * - Pixel input setup, slow
      - 6.5 ns
      - Met, as is setup on every path
-     - signoff-8
+     - signoff-10
    * - Pixel input hold, slow
      - 1.0 ns
-     - +0.108 ns, met
-     - signoff-8
+     - +0.065 ns, met
+     - signoff-10
    * - Output setup, slow
      - 4.0 ns
-     - +0.907 ns, met
-     - signoff-8
+     - +0.890 ns, met
+     - signoff-10
    * - Output hold, fast
      - 0 ns
-     - +0.083 ns, met
-     - signoff-8
+     - +0.093 ns, met
+     - signoff-10
    * - SPI input hold, fast
      - 0 ns
      - Met, as is hold on every path
-     - signoff-8
+     - signoff-10
    * - ``spi_miso`` setup, slow
      - 18 ns
      - Met, as is setup on every path
-     - signoff-8
+     - signoff-10
    * - ``spi_cs_n`` recovery and removal
      - 
-     - Met. Recovery +1.506 ns at slow (worst of every reset path), removal
-       +0.877 ns at slow and +0.298 ns at fast
-     - signoff-8
+     - Met. Recovery +1.832 ns at slow (worst of every reset path), removal
+       +0.839 ns at slow and +0.286 ns at fast
+     - signoff-10
    * - ``irq`` and ``rst_n`` maximum delay
      - 8.0 ns
      - Met
-     - signoff-8
+     - signoff-10
    * - Pixel inputs in capture, both corners
      - 25% of the period
      - Met
-     - signoff-8
+     - signoff-10
    * - Clock skew at the port registers in shift, slow
      - 1.2 ns
-     - 1.120 ns, met
-     - signoff-8
+     - 1.093 ns, met
+     - signoff-10
 
 Reset and start-up
 ==================
@@ -712,23 +713,23 @@ Test results
      - Run
    * - Scan shift simulation of the final netlist
      - Every chain passes
-     - signoff-8
+     - signoff-10
    * - Scan capture simulation of the final netlist, each domain pulsed
      - No flop of a domain that was not pulsed changes
-     - signoff-8
+     - signoff-10
    * - BIST simulation of the final netlist
      - BIST_STATUS 0x0001 on good memories, and each planted fault flagged in
        its own memory
-     - signoff-8
+     - signoff-10
    * - Functional frame at speed on the final netlist
      - Passes
-     - signoff-8
+     - signoff-10
    * - Shift hold, slow and fast
-     - +0.259 ns and +0.086 ns, met
-     - signoff-8
+     - +0.258 ns and +0.084 ns, met
+     - signoff-10
    * - Capture setup and hold
-     - Setup +0.485 ns at slow and hold +0.030 ns at fast, met
-     - signoff-8
+     - Setup +0.408 ns at slow and hold +0.049 ns at fast, met
+     - signoff-10
 
 Power
 =====
@@ -750,20 +751,20 @@ supplies.
      - Run
    * - Power on the power-virus run
      - 
-     - 112.93 mW
-     - signoff-8
+     - 112.99 mW
+     - signoff-10
    * - Static IR drop on each core rail at that power
      - 1.6%
      - VDD 0.68%, VSS 0.63%
-     - signoff-8
+     - signoff-10
    * - Static IR drop at 1.25 times that power
      - 24 mV (2%)
      - VDD 10.22 mV, VSS 9.48 mV
-     - signoff-8
+     - signoff-10
    * - Current density at 1.25 times that power
      - 70% of the technology LEF's DC limits
-     - Worst on Metal1 of VSS, 0.419 mA/um, 59.9% of that limit
-     - signoff-8
+     - Worst on Metal1 of VSS, 0.4190 mA/um, 59.9% of that limit
+     - signoff-10
 
 Hand-off views
 ==============
@@ -799,11 +800,11 @@ another.
    * - ``SHA256SUMS``
      - Checksums of every view, for you to check after each copy
 
-The final database comes from the timing ECO and the touch-up round on the
-routed design. The LEF, Liberty and SDC views committed in release 1.0 equal
-those that signoff-8 built from the release commit, and the GDS, netlists
-and SPEF are built, never committed. *Release 1.0* gives the SHA-256 of every view of
-that run.
+The final database comes from the timing ECO, the touch-up round and the
+last slew round on the routed design. The LEF, Liberty and SDC views
+committed in release 1.1 equal those that signoff-10 built from the release
+commit, and the GDS, netlists and SPEF are built, never committed.
+*Release 1.1* gives the SHA-256 of every view of that run.
 
 .. list-table::
    :header-rows: 1
@@ -815,10 +816,10 @@ that run.
    * - DRC with the kit's deck
      - Clean. The markers where a bond pad meets its I/O cell lie inside
        the kit's black boxes and are not counted.
-     - signoff-8
+     - signoff-10
    * - LVS
      - 26 of 26 items pass
-     - signoff-8
+     - signoff-10
 
 Pending items
 =============
@@ -833,9 +834,10 @@ stand in the sign-off pending list (``signoff/pending``) with their causes.
    * - Item
      - Figure
      - Effect on you
-   * - Slew at slow
-     - 26 misses (signoff-8): the 20 bond pads of the outputs and 6 inputs
-       of two line-buffer RAMs, worst 0.794 ns against the RAM's 0.595 ns
+   * - Slew at the output bond pads
+     - 20 slew misses at slow, 20 at typical and 20 at fast (signoff-10), all of them the 20 bond pads of the
+       outputs, worst 2.812 ns at slow against 0.75 ns; the sign-off
+       command cannot lift its bound for them, and
+       ``scripts/check_bond_pads.tcl`` holds each to its pad pin
      - The bond-pad edges follow your 10 pF load and the output pad's drive,
-       as the output budgets already assume. The RAM inputs are internal,
-       and their timing is less certain than the slack shows.
+       as the output budgets already assume. No internal pin misses.

@@ -9,14 +9,15 @@ session on the saved database. A record in this folder gives the paths, the caus
 and the fix for each run that decided something.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record`` in
-``make signoff`` (run signoff-9); ``placed.png`` and ``routed.png`` by ``make picture``
+``make signoff`` (run signoff-10); ``placed.png`` and ``routed.png`` by ``make picture``
 (``scripts/layout_picture.tcl``); ``ir_drop_vdd.png``, ``ir_drop_vss.png``,
 ``current_vdd.png`` and ``current_vss.png`` by ``scripts/power_maps.py`` from
-sign-off's supply analysis of run signoff-8; ``timing-t13.rst`` by
+sign-off's supply analysis of run signoff-10; ``timing-t13.rst`` by
 ``scripts/timing_table.py`` from t13's report, ``timing-eco-3.rst``
-from eco-3's, ``timing-tu-3.rst`` from tu-3's and ``timing-signoff-8.rst``
-from signoff-8's. ``placed.png`` shows place-4 and ``routed.png`` the routed
-layout of run signoff-8 (release 1.0).
+from eco-3's, ``timing-tu-3.rst`` from tu-3's, ``timing-signoff-8.rst``
+from signoff-8's and ``timing-signoff-10.rst`` from signoff-10's.
+``placed.png`` shows place-4 and ``routed.png`` the routed layout of run
+signoff-10 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -542,6 +543,16 @@ layout of run signoff-8 (release 1.0).
      - 0 router markers, 0 antenna; DRC clean; LVS 26 of 26; 23 slew misses (20 bond pads, 3 core pins)
      - 1,251,041
      - signoff.rst
+   * - signoff-10
+     - ae47ce5
+     - ``make NUM_CORES=8 signoff`` from a clean clone of b7767dd into an empty build folder, with the memory-input buffers and the last slew round; the same layout as run tu-12, byte for byte; SIGNOFF OPEN with 27 checks passed, open only under the two 'tool:' rows; release 1.1
+     - +0.408 (func, capture, bist)
+     - 0
+     - +0.065 (func, slow); +0.049 (func, fast)
+     - 
+     - 0 router markers, 0 antenna; DRC clean; LVS 26 of 26; 20 slew misses at slow, 20 at typical and 20 at fast, all bond pads
+     - 1,251,201
+     - signoff.rst, doc/release.rst
    * - mutants-3
      - ae47ce5
      - sign-off's design, bench, mutants and coverage checks on commit b7767dd at 4 threads, with the eight survivors of signoff-9 applied by hand and traced: 26 of 30 (all) and 16 of 20 (control), no new test found

@@ -474,8 +474,8 @@ at 8 threads, as ``make`` runs it, tu-7 gave the same final DEF byte for
 byte and the same sign-off figures. ``buffer_memory_inputs_across_macros``
 in ``flow/stages.tcl`` is now part of the round unless
 ``MEMORY_INPUT_BUFFERS=0``, which gives release 1.0's round, and the
-committed Liberty views are tu-7's. No clean-checkout run of this flow
-exists yet. The three core pins are the same cause on nets without a memory
+committed Liberty views were tu-7's. signoff-9 is the clean-checkout run of
+this flow (runs/signoff.rst). The three core pins are the same cause on nets without a memory
 load; the same cut applied to any load beyond a macro is the next attempt.
 
 
@@ -610,5 +610,5 @@ the touch-up (``post_touchup``) in ``make eco``, and the committed Liberty
 views are tu-12's. ``make eco final`` of the commit that added the round,
 started from tu-7's touch-up database at 8 threads in a scratch folder, gave
 tu-12's final DEF byte for byte (post_touchup finish, its parasitics-only
-sign-off run, the last round and the final views). No clean-checkout run of
-this flow exists yet.
+sign-off run, the last round and the final views). signoff-10, the
+clean-checkout ``make signoff`` of commit b7767dd, gave the same final DEF again (runs/signoff.rst).

@@ -569,7 +569,56 @@ report at both corners (skew 0.547/0.268 ns, insertion 2.857/1.276 ns at
 slow/fast), the bond-pad check at slow, typical and fast, the floorplan and
 routing-layer checks and the power maps (worst Metal1 branch of VSS at
 59.9% of 70% of the LEF's limit). The flow on ``main`` after this run adds
-the last slew round of run tu-12, which leaves only the bond pads; no
-clean-checkout run of it exists yet. The layout picture and the IR and
-current maps in this folder stay those of signoff-8 (release 1.0).
+the last slew round of run tu-12, which leaves only the bond pads; its
+clean-checkout run is signoff-10, below. The layout picture and the IR
+and current maps in this folder were signoff-8's until signoff-10.
 
+signoff-10 (release 1.1)
+------------------------
+
+signoff-10 is ``make NUM_CORES=8 signoff`` from a clean clone of commit
+b7767dd, the flow with the memory-input buffers and the last slew round,
+into an empty build folder, from 08:28 to 14:18 UTC on 2026-12-26, with
+runs of at most four threads in other folders beside it. Synthesis to the detailed route took 1 h 14 min, the ECO rounds 56 min, the extraction and touch-up 45 min, the touch-up's extraction and the last slew round 20 min, the final views and GDS 18 min, and the hand-off views and checks 2 h 17 min (the sign-off command 2 h 03 min), 5 h 50 min in all.
+The views that it writes from the touch-up (``post_touchup``) equal tu-7's final DEF byte for byte, and its final DEF equals tu-12's (MD5 1067f43fc7448a40582b6f6ef100faf5), so the last slew round repeats tu-12 exactly from a clean checkout, and this run adds the whole sign-off of that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, structure, equivalence, RTL, crossings (13 of 13), coverage, goals
+     - pass
+   * - bench, gate-level simulation, mutants
+     - 17 of 17, 24 of 24, 26 of 30 (all) and 16 of 20 (control)
+   * - placement, macros, grid, corners, parasitics, power, IR drop
+     - pass; 112.99 mW, drop 0.68% on VDD and 0.63% on VSS at that power, 10.22 mV and 9.48 mV at 1.25 times
+   * - constraints, exceptions, sdc
+     - pass
+   * - LVS
+     - 26 of 26
+   * - DRC
+     - clean, 3 of 3 items
+   * - antenna
+     - pass, 0 nets
+   * - slack
+     - pass, 66 of 66: setup +0.408 ns at slow; hold +0.065 ns at slow and +0.049 ns at fast, shift +0.084 ns at fast; output setup +0.890 ns at slow, output hold +0.093 ns at fast
+   * - clocks
+     - pass: clock slew 120.6 ps at typical, shift port skew 1.093 ns, pixel port registers within 0.384 ns
+   * - electrical
+     - 20 slew misses at slow, 20 at typical and 20 at fast, all of them the 20 bond pads (worst 2.812 ns at slow); no core or memory pin; capacitance and fanout met; open under its 'tool:' row
+   * - routing
+     - the top-layer 'tool:' row only
+   * - rebuilt
+     - pass, 8 of 8: the committed views (tu-12's Liberty, the LEF and SDC) equal the build
+
+The verdict is SIGNOFF OPEN with 27 checks passed (open: routing and
+electrical, each under its 'tool:' row; not applicable: lock, frozen, levels,
+faults, record). ``runs/signoff.csv`` is its record. Every project script
+that follows passes: the DDR proof, the five netlist simulations, the clock
+report at both corners (skew 0.546/0.265 ns, insertion
+2.859/1.276 ns at slow/fast), the bond-pad check at slow, typical
+and fast, the floorplan and routing-layer checks and the power maps (worst
+Metal1 branch of VSS at 59.9% of 70% of the LEF's limit). The layout
+picture, the IR and current maps in this folder and *Timing of signoff-10*
+come from this run. Release 1.1 is declared on it (*Release 1.1*).

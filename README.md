@@ -11,84 +11,73 @@ flow scripts and sign-off configuration, from specification to GDS.
 
 ![Routed design](runs/routed.png)
 
-IR drop at 1.25 times the power-virus power (run signoff-8): `runs/ir_drop_vdd.png`.
+IR drop at 1.25 times the power-virus power (run signoff-10): `runs/ir_drop_vdd.png`.
 
-Release 1.0 is commit 6a70443, built and checked by run signoff-8: `make
-NUM_CORES=8 signoff` from a clean clone into an empty build folder, the flow to
-GDS with the timing ECO and its touch-up round, the hand-off views, the
-sign-off command and the project's own scripts, in 5 h 11 min. The verdict
-is SIGNOFF OPEN with 27 checks passed. The release is not signed off: the slew misses at the bond
-pads and at six line-buffer memory inputs stay open, and so does the routing
-top-layer item, which the command cannot judge on this padded die. Its
-layout is tu-3's byte for byte, and the picture above shows it. See
-[Release 1.0](doc/release.rst) for the run, the open rows and the views'
-checksums.
+Release 1.1 is commit b7767dd, built and checked by run signoff-10: `make
+NUM_CORES=8 signoff` from a clean clone into an empty build folder, the flow
+to GDS with the timing ECO, its touch-up round and the last slew round, the
+hand-off views, the sign-off command and the project's own scripts, in
+5 h 50 min. The verdict is SIGNOFF OPEN with 27 checks passed. The release
+is not signed off: the two items left open are 'tool:' rows, which the
+sign-off command cannot judge on this padded die (the slew at the 20 output
+bond pads, which carry the 10 pF board load, and the routing top layer), and
+the project's stand-in checks for both pass in the run. The core clock tree
+meets 0.6 ns of skew and 3.5 ns of insertion at both corners. The picture
+above shows its layout. See [Release 1.1](doc/release.rst) for the run, the
+open rows and the views' checksums.
 
-Since the release, the flow on `main` buffers every memory input whose driver
-lies beyond a macro in the touch-up round (run tu-7), and adds a last slew
-round on sign-off's extraction of the touch-up that routes only the nets it
-touches (run tu-12), and `make signoff` runs a bond-pad stand-in check.
-tu-12 ran both rounds from the release's rerouted database at 8 threads.
-Only the 20 bond pads of the output nets are over the slew bound, which the
-command cannot judge (a 'tool:' row, below). Setup was +0.408 ns, hold
-+0.065 ns at slow and +0.049 ns at fast, and every clock item was met
-(runs/eco.rst). The committed Liberty views are tu-12's. No clean-checkout
-run of this flow exists yet; `MEMORY_INPUT_BUFFERS=0` gives the release's
-touch-up round.
-
-Run signoff-9 is `make NUM_CORES=8 signoff` from a clean clone of commit
-d5ee1f7, the flow with the memory-input buffers but without the last round,
-in 5 h 21 min. Its layout is tu-7's byte for byte, and its verdict is SIGNOFF
-OPEN with 27 checks passed, as in the release: DRC clean, LVS 26 of 26,
-setup +0.399 ns, hold +0.065 ns at slow and +0.050 ns at fast, every clock
-item met, the rebuilt views equal, and 23 slew misses at slow (the 20 bond
-pads and 3 core pins; no memory pin). Every project script passes, with the
-clock report at skew 0.547/0.268 ns and insertion 2.857/1.276 ns
-(runs/signoff.rst).
+Release 1.0 (commit 6a70443, run signoff-8) left 26 slew misses at slow:
+the 20 bond pads and 6 line-buffer RAM inputs. Release 1.1 adds the
+memory-input buffers of the touch-up round (run tu-7) and the last slew round
+on sign-off's extraction of the touch-up (run tu-12), which clear every pin
+but the bond pads (runs/eco.rst).
 
 ## Targets and measured results
 
-The figures come from run signoff-8 of commit 6a70443 (release 1.0).
+The figures come from run signoff-10 of commit b7767dd (release 1.1).
 Timing is sign-off's, on extracted parasitics with 5% OCV, one mode and
 corner a session.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | func, capture and bist setup +0.485 ns, met | signoff-8 |
-| hold at slow and fast, 50 ps uncertainty | +0.108 ns at slow, +0.030 ns at fast, shift +0.086 ns at fast, met | signoff-8 |
-| skew 0.6 ns, insertion 3.5 ns from the pad | skew 0.571 ns slow, 0.275 ns fast; insertion 2.862 ns slow, 1.277 ns fast; met | signoff-8 (scripts/clock_report.tcl) |
-| pixel input 6.5 ns max, 1.0 ns min | setup and hold met at every corner (hold +0.108 ns at slow); the pixel clock's port registers within 0.387 ns of its mean against 0.6 ns; met | signoff-8 |
-| pixel output 4.0 ns before each edge, hold 0 | output setup +0.907 ns at slow, hold +0.083 ns at fast; met | signoff-8 |
-| clock-pin slew 150 ps at typical | 119.4 ps, met | signoff-8 |
-| scan shift at 25 MHz, port registers | shift port skew 1.120 ns against 1.2 ns, met | signoff-8 |
-| slew, capacitance and fanout | 26 slew misses at slow: the 20 bond pads of the outputs and 6 line-buffer RAM inputs, worst 0.794 ns against 0.595 ns; 25 at typical and 26 at fast; capacitance and fanout met; missed | signoff-8 |
-| one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | signoff-8 bench |
-| corrected pixel within two line times plus 44 core cycles | worst 29.2 core cycles beyond two line times | bench test=latency |
-| static IR drop 2% at 1.25 times the power-virus power | VDD 10.22 mV (0.85%), VSS 9.48 mV (0.79%), fed by the five core pads of each rail | signoff-8 (scripts/power_maps.py) |
-| current density under 70% of the LEF's DC limits at that power | worst Metal1 of VSS at 59.9% of that bound | signoff-8 (scripts/power_maps.py) |
-| about 31,000 cells | 49,603 synthesized at radius 6 (61,638 at radius 10 on the freeze RTL); 71,271 placed cells after the touch-up | signoff-8, synth-radius |
-| 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.5% | signoff-8 |
-| bench, coverage, mutants | bench 17 of 17 items on RTL and 24 of 24 on the netlists, coverage passes (99.42% of lines, 99.25% of branches), mutants 26 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-8 |
-| DRC, LVS, GDS with seal ring and fill | DRC clean, 863 rules and density (the markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted); LVS 26 of 26; antenna clean | signoff-8 |
-| power | 112.93 mW on the power-virus run | signoff-8 |
-| hand-off views | the full set built by `make signoff` (checksums in doc/release.rst), and the LEF, Liberty and SDC committed in the release equal to the build (on `main` the Liberty views are now tu-7's) | signoff-8 |
+| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | func, capture and bist setup +0.408 ns, met | signoff-10 |
+| hold at slow and fast, 50 ps uncertainty | +0.065 ns at slow, +0.049 ns at fast, shift +0.084 ns at fast, met | signoff-10 |
+| skew 0.6 ns, insertion 3.5 ns from the pad | skew 0.546 ns slow, 0.265 ns fast; insertion 2.859 ns slow, 1.276 ns fast; met | signoff-10 (scripts/clock_report.tcl) |
+| pixel input 6.5 ns max, 1.0 ns min | setup and hold met at every corner (hold +0.065 ns at slow); the pixel clock's port registers within 0.384 ns of its mean against 0.6 ns; met | signoff-10 |
+| pixel output 4.0 ns before each edge, hold 0 | output setup +0.890 ns at slow, hold +0.093 ns at fast; met | signoff-10 |
+| clock-pin slew 150 ps at typical | 120.6 ps, met | signoff-10 |
+| scan shift at 25 MHz, port registers | shift port skew 1.093 ns against 1.2 ns, met | signoff-10 |
+| slew, capacitance and fanout | every core and memory pin within its bound at every corner; the 20 output bond pads, which carry the 10 pF board load, read 2.812 ns at slow against 0.75 ns and stand under a 'tool:' row, with `scripts/check_bond_pads.tcl` passing at slow, typical and fast; capacitance and fanout met | signoff-10 |
+| one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | signoff-10 bench |
+| corrected pixel within two line times plus 44 core cycles | worst 29.2 core cycles beyond two line times | signoff-10 bench (test=latency) |
+| static IR drop 2% at 1.25 times the power-virus power | VDD 10.22 mV (0.85%), VSS 9.48 mV (0.79%), fed by the five core pads of each rail | signoff-10 (scripts/power_maps.py) |
+| current density under 70% of the LEF's DC limits at that power | worst Metal1 of VSS at 59.9% of that bound | signoff-10 (scripts/power_maps.py) |
+| about 31,000 cells | 49,603 synthesized at radius 6 (61,638 at radius 10 on the freeze RTL); 71,616 placed cells after the last slew round | signoff-10, synth-radius |
+| 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.7% | signoff-10 |
+| bench, coverage, mutants | bench 17 of 17 items on RTL and 24 of 24 on the netlists, coverage passes (99.42% of lines, 99.25% of branches), mutants 26 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-10 |
+| DRC, LVS, GDS with seal ring and fill | DRC clean, 863 rules and density (the markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted); LVS 26 of 26; antenna clean | signoff-10 |
+| power | 112.99 mW on the power-virus run | signoff-10 |
+| hand-off views | the full set built by `make signoff` (checksums in doc/release.rst), and the committed LEF, Liberty and SDC equal to the build (rebuilt 8 of 8) | signoff-10 |
 
-The routing top-layer item of the sign-off command counts port pins, and the
-45 signal ports are the bond pads' pins on TopMetal2, so it cannot serve this
-padded die (tried again with signoff 1.6d on eco-3, tu-3 and signoff-8, same result). `scripts/check_routing_layers.tcl`
-stands in: every signal and clock wire and via of the routed database lies on
-Metal1 to Metal5, the bond-pad connections aside. It runs in `make signoff`,
-passes on signoff-8, and fails on a TopMetal1 segment added to one net.
+Two items of the sign-off command cannot serve this padded die, and stay
+open under 'tool:' rows in `signoff/pending`, each with the project's own
+check standing in:
 
-The command also judges the output nets' bond pads against the design's
-0.75 ns slew bound, and refuses them under `[[timing.macro_pin]]`, where the
-output pads' own pins on the same nodes are listed for the 10 pF board load.
-`scripts/check_bond_pads.tcl` stands in for those pins: each bond pad must
-see an edge no slower than its listed pad pin at slow, typical and fast. It
-passes on the release layout and fails when 2 kOhm is put between a pad and
-its bond pad. It runs in `make signoff` from the commit after the release.
-Since run tu-12 no other pin misses, and the electrical pending row is a
-'tool:' row for these 20 pins.
+- Routing top layer: the item counts port pins, and the 45 signal ports are
+  the bond pads' pins on TopMetal2 (tried again with signoff 1.6d on eco-3,
+  tu-3, signoff-8, tu-12 and signoff-10, same result).
+  `scripts/check_routing_layers.tcl` stands in: every signal and clock wire
+  and via of the routed database lies on Metal1 to Metal5, the bond-pad
+  connections aside. It runs in `make signoff`, passes on signoff-10, and
+  fails on a TopMetal1 segment added to one net.
+- Slew at the bond pads: the command judges the output nets' bond pads
+  against the design's 0.75 ns slew bound, and refuses them under
+  `[[timing.macro_pin]]` ('matches no macro or pad pin'), where the output
+  pads' own pins on the same nodes are listed for the 10 pF board load.
+  `scripts/check_bond_pads.tcl` stands in for those pins: each bond pad must
+  see an edge no slower than its listed pad pin at slow, typical and fast.
+  It runs in `make signoff`, passes on signoff-10, and fails when 2 kOhm is
+  put between a pad and its bond pad. No other pin misses in signoff-10.
 
 ## RTL freeze
 
@@ -111,41 +100,39 @@ Closed:
 
 - The whole design at full size (radius 6, 39 SAD units) from a clean
   checkout to a GDS with the kit's seal ring, metal fill and the project's
-  density fill, at the frozen outline, with the timing ECO and its touch-up
-  round in the chain (signoff-8, release 1.0). In that run every check of
-  the sign-off command passes but the two under pending rows: DRC, LVS,
-  antenna, slack, clocks, equivalence, the RTL match, crossings, power,
-  static IR drop, the grid, placement, macros, constraints, exceptions,
-  corners, the bench on RTL and netlists, coverage, mutants and the rebuilt
-  views. The project's DDR proof, its scan, BIST, four-state, capture and
-  output-frame simulations, clock report, floorplan, routing-layer checks
-  and power maps pass too.
+  density fill, at the frozen outline, with the timing ECO, its touch-up
+  round and the last slew round in the chain (signoff-10, release 1.1). In
+  that run every check of the sign-off command passes but the two under
+  'tool:' rows: DRC, LVS, antenna, slack, clocks, equivalence, the RTL
+  match, crossings, power, static IR drop, the grid, placement, macros,
+  constraints, exceptions, corners, the bench on RTL and netlists, coverage,
+  mutants and the rebuilt views. The project's DDR proof, its scan, BIST,
+  four-state, capture and output-frame simulations, clock report, bond-pad,
+  floorplan and routing-layer checks and power maps pass too.
 - Timing: setup and hold in every mode at every corner, the pixel input and
   output budgets, and every clock check (clock-pin slew, the pixel clock's
   port registers and the shift port registers). The core clock tree meets
   0.6 ns of skew and 3.5 ns of insertion at both corners on extracted wires.
-  Capacitance and fanout are met.
+- Electrical: every core and memory pin within its slew bound at every
+  corner, and capacitance and fanout met (signoff-10; 26 misses at slow in
+  release 1.0, 493 in signoff-7).
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open:
 
-- Electrical: 26 slew misses at slow in the release (signoff-8, against 493
-  in signoff-7). 20 are the bond pads of the output nets, which carry the
-  10 pF board load (a tool limit, with `scripts/check_bond_pads.tcl`
-  standing in, above). 6 are inputs of two line-buffer RAMs whose drivers
-  lie beyond a macro pair, so their wires run round the pair's end, and the
-  touch-up's reroute pushes them back over the RAM's 0.595 ns. On `main`,
-  the memory-input buffers (tu-7) and the last slew round (tu-12) leave
-  only the 20 bond pads in the scratch runs; a margin on the memory pins
-  (tu-4), buffers at the pair's end (tu-6), tighter bounds for inputs beyond
-  a macro (tu-8, tu-9) and wide wires (tu-10) were tried and not kept
-  (runs/eco.rst). The clean-checkout run of that flow is still to be made.
-- The routing top-layer item ('tool:' row, above).
+- The two 'tool:' rows above (slew at the 20 bond pads, routing top layer):
+  not signed off by the command, with the project's checks standing in.
+  Only SIGNOFF PASS counts as signed off, and the release has SIGNOFF OPEN.
 - The power-virus hot spots are not cleared, though the limit is met with
   margin. Metal5 straps over the rows and TopMetal1 stripe pairs beside the
   macro halos were measured, and neither lowers the worst drop by more than
   0.3 mV, since most of the drop builds up above Metal1
   (runs/ir-hotspots.rst). Neither is in the flow, and clock buffers were not
   spread.
+- Mutants: 4 of 30 in the all-modules draw and 4 of 20 in the control draw
+  survive, above both bars. No port test was found for any of them, and
+  runs/mutants.rst gives each one's reason: seven cannot be seen at a port,
+  and for the back histogram's late flag that is argued and probed, not
+  proved.
 
 ## Using the repository
 
@@ -178,6 +165,6 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 - [Design review](doc/design_review.rst): the plan review's findings and what
   covers each
 - [Integration notes](doc/integration.rst)
-- [Release 1.0](doc/release.rst): the release commit, its run, the open rows and the views' checksums
+- [Release 1.1](doc/release.rst): the release commit, its run, the open rows and the views' checksums, and release 1.0
 - [Runs](runs/README.rst): the table of runs and the records of those that
   decided something
