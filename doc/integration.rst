@@ -423,11 +423,11 @@ Clocks
      - The core clock at the south pad. It is asynchronous to every other
        clock.
    * - ``pix_in_clk``
-     - 50 MHz (20 ns), a word on each edge
+     - Up to 50 MHz (20 ns), a word on each edge
      - The front end's forwarded clock at the west pad. It is asynchronous to
-       ``clk`` and ``spi_sclk``.
+       ``clk`` and ``spi_sclk``. The latency bound is given at 50 MHz.
    * - ``pix_out_clk``
-     - 50 MHz
+     - That of ``pix_in_clk``
      - Made by the chip at the east pad. It is a copy of ``pix_in_clk``,
        launched through a DDR register like the data, so it has the same
        frequency. Its phase against ``pix_in_clk`` is not specified.
@@ -439,9 +439,9 @@ Clocks
 The core processes one pixel pair per cycle, so ``clk`` must run at least at the
 pair rate of 100 million pairs per second, and timing is checked at 115 MHz.
 At 115 MHz the eight code words between two lines give the core enough cycles
-for lines of 32 pixels or more. With ``clk`` at the pair rate you must leave 16
-word times between lines, as *Langresse-STC specification*, section Pipeline
-and latency, gives.
+for every line length. With ``clk`` below 115 MHz you must leave 16 word times
+between lines, as *Langresse-STC specification*, section Pipeline and latency,
+gives.
 
 Every crossing between the clocks goes through a two-flop synchronizer or a
 Gray-pointer FIFO, and the constraints bound each crossing path by an 8.0 ns

@@ -31,7 +31,7 @@ Ports
    * - ``pix_in_clk``
      - in
      -
-     - The front end's 50 MHz forwarded clock
+     - The front end's forwarded clock, up to 50 MHz
    * - ``pix_out_data[15:0]``
      - out
      - ``pix_out_clk``, both edges
@@ -50,7 +50,8 @@ Ports
    * - ``spi_sclk``
      - in
      -
-     - SPI clock, up to 25 MHz, idles low (mode 0)
+     - SPI clock, up to 25 MHz, idles low (mode 0). Each phase lasts at
+       least 20 ns, and the clock may pause low inside a frame.
    * - ``spi_cs_n``
      - in
      - ``spi_sclk`` rising
@@ -146,12 +147,15 @@ F    V    H    XY    Meaning at the input
 
 F is ignored on input. The codes act as follows.
 
+* A word 0xFFFF always starts a code, so never send both pixels at 255.
 * A SAV with V = 0 starts an active line. If no frame is open, it also opens a
   frame (frame start), and that line is line 0. A SAV inside an active line is
   ignored.
-* An EAV with V = 0 ends the active line.
+* An EAV with V = 0 ends the active line. An EAV outside an active line is
+  ignored.
 * Any valid code with V = 1 ends an open frame (frame end) and starts the flush
-  of its last two lines. With no frame open it is ignored.
+  of its last two lines. A code with V = 1 inside an active line first ends
+  that line, as an EAV does. With no frame open it is ignored.
 * Pixel words outside an active line are ignored.
 
 The frame's first line sets the line length W, from 1 to 4,096 pixels. A first
@@ -174,13 +178,14 @@ Each line needs horizontal blanking for its line change in the core.
 *Langresse-STC specification*, section Pipeline and latency, gives how much for
 the core clock that you use. Each tile row also needs time for the commit of
 the tile row before it, which matters after a short last tile row of a frame.
-*Langresse-STC specification*, section Tile-state RAMs, gives the least time
-and the vertical blanking that covers it. IRQ_STATUS bit 6 reports a miss.
+*Langresse-STC specification*, section Tile-state RAMs, gives the least time.
+IRQ_STATUS bit 6 reports a miss.
 
-Keep the pixel clock running, and send no frame start, for two line times plus
-44 core cycles after the code that ends a frame. *Langresse-STC
-specification*, section Sizes and margins, gives how the line time is counted
-and what happens when you do not.
+Keep the pixel clock running for two line times plus 44 core cycles after the
+code that ends a frame, and send the next frame start only after the vertical
+blanking that *Langresse-STC specification*, section Tile-state RAMs, gives.
+*Langresse-STC specification*, section Sizes and margins, gives how the line
+time is counted and what happens when the clock stops earlier.
 
 Pixel output
 ============
@@ -364,7 +369,8 @@ value. Counters saturate.
      - STATUS
      - RO
      - live
-     - [0] ready, [1] frame open, [2] flushing, [3] BIST running
+     - [0] ready, [1] frame open, [2] flushing, [3] BIST running.
+       Bit 1 is 0 while an early frame is dropped.
 
 In BIST_STATUS, bit 4+i flags memory i. The memories are numbered front line
 buffers 0 to 3, back line buffers 0 to 3, front histogram, back histogram, front
@@ -400,8 +406,9 @@ IRQ_MASK one core cycle later.
      - Set when
    * - 0
      - Frame done
-     - The flush of a frame completes. FRAME_COUNT and FRAME_HEIGHT include
-       that frame.
+     - The flush of a frame completes, which is when the core has processed
+       the frame's last pixel, before that pixel leaves the pins.
+       FRAME_COUNT and FRAME_HEIGHT include that frame.
    * - 1
      - Code error
      - A code fails, as CODE_ERRORS counts it

@@ -104,12 +104,12 @@ planned search range of ±10.
 
 The parameter ``SEARCH_RADIUS`` (R below) sets the horizontal search range to
 ±R. The bank has 3 x (2R + 1) SAD units, and each register window holds 3 lines
-x (2R + 1) taps. The plan sets R to 10 and accepts any value from 6 to 12. The
-first synthesis at R = 10 came out near twice the planned 31,000 cells
-(*Langresse-STC design review*, finding R17), so R is 6, the accepted value
-nearest the plan. The bank therefore has 3 x 13 = 39 SAD units, and each window
-holds 3 lines x 13 taps. Throughput does not depend on R. The value is changed
-only at its default in ``langresse_core``.
+x (2R + 1) taps. The chip is built at R = 6, because at R = 10 the design
+comes out near twice the planned 31,000 cells (*Langresse-STC design review*,
+finding R17). The bank therefore has 3 x 13 = 39 SAD units, and each window
+holds 3 lines x 13 taps. The blanking, latency and flush budget in this guide
+hold at R = 6 alone. The value is changed only at its default in
+``langresse_core``.
 
 Pipeline and latency
 ====================
@@ -122,11 +122,10 @@ correlator's front window before column 0. They run in the blanking before the
 line whose arrival releases them.
 
 A line therefore occupies the core for W + R + 3 cycles, three of them for the
-line change in the line stores. With the core at 115 MHz the eight code words
-between two lines give enough core cycles for W of 32 or more. With the core
-clock at the pair rate, you must leave at least 16 word times between the last
-pixel of one line and the first pixel of the next (the eight code words and
-eight idle words), or the input FIFO overflows.
+line change in the line stores. At 115 MHz and R = 6 the eight code words
+between two lines are enough for every W. Below 115 MHz you must leave at least
+16 word times between the last pixel of one line and the first pixel of the
+next (the eight code words and eight idle words), or the input FIFO overflows.
 
 A corrected pixel leaves the pins within two line times plus 44 core cycles of
 its arrival at the pins. The two line times are the release rule. The 44
@@ -276,12 +275,12 @@ its tile word when it starts. The commit and the clear must therefore finish
 before tile row n+2 starts. From the first processed pixel of tile row n+1 to
 the first processed pixel of tile row n+2 you must leave at least 200 core
 cycles, of which 16 x C + 32 process no pixel, C being the number of tile
-columns in use. A tile row of 128 lines with W >= 32 meets this at the full
-input rate. The last tile row of a frame can be as short as one line, so the
-vertical blanking after a frame must last at least 5 us, which covers every
-width. For W >= 32 the rule of *Langresse-STC interface*, section Pixel
-input, that no frame starts within two line times plus 44 core cycles of a
-frame end already leaves the commit enough time.
+columns of tile row n. A tile row of 128 lines with W >= 32 meets this at the
+full input rate. The last tile row of a frame can be as short as one line, so
+the vertical blanking after every frame, from the code that ends it to the
+next frame start, must last at least two line times plus 588 core cycles
+(5.12 us at 115 MHz), whatever the widths of that frame and of the tile row
+before it.
 
 If tile row n+2 starts earlier, the commit and the clear are cut short and
 IRQ_STATUS bit 6 (tile commit late) is set. The tiles that the commit has not
@@ -436,11 +435,12 @@ goes through a two-flop synchronizer or a Gray-pointer FIFO.
        capture each domain runs on its own clock.
    * - ``pix_in_clk``
      - Pad ``pix_in_clk``, west
-     - 20 ns, data on both edges
-     - Input capture and input FIFO write side, at the west edge
+     - Up to 50 MHz (20 ns), data on both edges
+     - Input capture and input FIFO write side, at the west edge. The
+       latency bound is given at 50 MHz.
    * - ``pix_out_clk``
      - Generated on port ``pix_out_clk``, east
-     - 20 ns
+     - That of ``pix_in_clk``
      - Forwarded copy of ``pix_in_clk`` made by a DDR output register like
        the data. Output FIFO read side and launch.
    * - ``spi_sclk``
@@ -1048,22 +1048,25 @@ Flush
 Vertical blanking and pixel clock run-on
    From the code that ends a frame, the output needs the pipeline latency of
    at most 44 core cycles, then 2(W + 8) + 8 word times for the two flushed
-   lines with their codes and the frame-end blanking line. The next frame
-   start must come no earlier than two line times plus 44 core cycles after
-   the code that ends a frame, and ``pix_in_clk`` must keep running at least
-   that long, because ``pix_out_clk`` is a copy of it. Count the line time as
-   the frame's input line period, but as no less than W + 12 word times,
-   because the flushed lines leave back to back. The input side captures each
-   word in a plain flop at the pad and writes it into its FIFO lane at the
-   next edge of the same kind, which this run-on time provides. If the clock stops earlier, the words that
-   have not left wait in the output path and leave first when it runs again.
-   None is lost.
+   lines with their codes and the frame-end blanking line. ``pix_in_clk``
+   must therefore keep running for two line times plus 44 core cycles after
+   the code that ends a frame, because ``pix_out_clk`` is a copy of it. The
+   next frame start comes later still, after the vertical blanking of section
+   Tile-state RAMs. Count the line time as the frame's input line period, but
+   as no less than W + 12 word times, because the flushed lines leave back to
+   back. Where line periods differ, the line time is the frame's longest, the
+   last line's counted to its end code. The input side captures each word in
+   a plain flop at the pad and writes it into its FIFO lane at the next edge
+   of the same kind, which this run-on time provides. Stop ``pix_in_clk``
+   only between frames, after the run-on, at either level. If the clock stops
+   earlier, the words that have not left wait in the output path and leave
+   first when it runs again. None is lost.
 
 Early frame
    A frame start that arrives while the previous frame is still flushing
    marks an early frame. The flush completes unchanged, and the early frame's
-   words are dropped with IRQ_STATUS bit 4 set. The dropped frame counts as
-   open, so the next frame start is the first SAV with V = 0 after the code
+   words are dropped with IRQ_STATUS bit 4 set. The dropped frame holds off
+   the next frame start, which is the first SAV with V = 0 after the code
    that ends the early frame and after the flush has completed.
 
 IR drop
