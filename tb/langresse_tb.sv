@@ -1049,6 +1049,23 @@ module langresse_tb;
     power_on();
     play_listed_cases(1'b1, 1'b1, 1'b1);
     $display("flush: worst latency %0.1f core cycles beyond two line times at %s", latency_worst_cycles, latency_worst_place);
+    padded_lines();
+  endtask
+
+  // Pad short and empty lines up to W while the core never waits for input
+  // The padding of line y+2 releases line y, so without pacing it overruns the output FIFO.
+  task automatic padded_lines();
+    $display("flush: padded lines with long idle gaps after every line");
+    load_case("padding");
+    pulse_reset(reset_length);
+    wait_ready(100.0);
+    play_case("padding", 1'b1, 1'b1, 1'b0);
+    $display("flush: padded lines, worst latency %0.1f core cycles beyond two line times at %s", latency_worst_cycles,
+             latency_worst_place);
+    expect_register(REG_FIFO_ERRORS, 16'h0000, 16'hFFFF, "FIFO errors after padded lines");
+    expect_register(REG_CODE_ERRORS, 16'h0000, 16'hFFFF, "code errors after padded lines");
+    expect_register(REG_IRQ_STATUS, IRQ_LINE_ERROR | IRQ_FRAME_DONE, IRQ_ERRORS | IRQ_FRAME_DONE, "IRQ_STATUS after padded lines");
+    expect_register(REG_FRAME_COUNT, 16'(input_frames), 16'hFFFF, "frame count after padded lines");
   endtask
 
   // Play the run's own case, then the cases that must bring tile-state words
@@ -2134,7 +2151,8 @@ module langresse_tb;
       "resets": test_resets();
       "spi": test_spi();
       "correlation": test_with_tiles("correlation", '{"offsets", "mirrored_tiles"});
-      "histogram": test_with_tiles("histogram", '{"tile_columns", "registration", "short_frames"});
+      "histogram": test_with_tiles("histogram", '{"tile_columns", "registration", "short_frames", "commit_blanking", "commit_spacing",
+                                                   "commit_corners"});
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "flush": test_flush();

@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import math
 import os
 import sys
 import time
@@ -661,6 +662,126 @@ def build_short_frames(rng):
     return case
 
 
+# Tile commit spacing
+
+CORE_PERIOD = 8.696
+WORD_TIME = 10.0
+LATENCY_CYCLES = 44
+
+
+def cycles_to_edges(cycles):
+    return math.ceil(cycles * CORE_PERIOD / WORD_TIME - 1e-9)
+
+
+def run_on_edges(width):
+    # Least edges from a one-line frame's end code to the next frame start, two line times of W + 12 words and 44 cycles
+    return math.ceil((2 * (width + 12) * WORD_TIME + LATENCY_CYCLES * CORE_PERIOD) / WORD_TIME - 1e-9)
+
+
+def bleed_line(width, white_front, white_back, number, rng, strength=120):
+    # Ink on 15% of each face, so paper holds the largest bin of every tile
+    mask = block_mask(1, width, 8, number)
+    spots = rng.random((1, width)) < 0.3
+    front_ink = np.where(mask & spots, float(strength), 0.0)
+    back_ink = np.where(~mask & spots[:, ::-1], float(strength - 10), 0.0)
+    front, back = sheet(front_ink, back_ink, 0, 0, white_front, white_back, 0.08, rng)
+    return front[0], back[0]
+
+
+class SpacedCase(TileCase):
+    # One-line frames, each a tile row processed by the flush after its end code, so the first processed
+    # pixels of two tile rows lie exactly as far apart as their end codes
+    def __init__(self, name, tiles):
+        super().__init__(name, tiles)
+        self.last_width = None
+
+    def one_line_frame(self, front, back, gap=None, spacing=None):
+        # Place the frame start gap edges after the last end code, or its end code spacing cycles after it
+        width = len(front)
+        if spacing is not None:
+            gap = cycles_to_edges(spacing) - width - 11
+        if self.last_width is not None:
+            if gap < run_on_edges(self.last_width):
+                raise RuntimeError(f"{self.name}: frame start {gap} edges after a {self.last_width}-pixel frame")
+            self.idle(gap - 1)
+        words = model.code_words(0, 0, 0) + [int(f) << 8 | int(b) for f, b in zip(front, back)]
+        words += model.code_words(0, 0, 1) + model.code_words(0, 1, 1)
+        self.send(words)
+        self.frames += 1
+        self.last_width = width
+
+
+def commit_cycles(columns, pixels):
+    # Least cycles between the first processed pixels of tile rows n+1 and n+2, with row n+1's pixels
+    return max(200, 16 * columns + 32 + pixels)
+
+
+def build_commit_blanking(rng):
+    # A full-width tile row, then two one-line frames, the second exactly 5 us after the first one's end code
+    case = SpacedCase("commit_blanking", tiles=[0, 31])
+    for number, (first, second) in enumerate(((31, 1), (1, 31))):
+        gap = SHORT_BLANKING_EDGES if number else None
+        case.one_line_frame(*bleed_line(model.MAX_WIDTH, 246, 244, number, rng), gap=gap)
+        case.one_line_frame(*bleed_line(first, 200, 196, number, rng), gap=run_on_edges(model.MAX_WIDTH))
+        case.one_line_frame(*bleed_line(second, 200, 196, number + 1, rng), gap=SHORT_BLANKING_EDGES)
+    case.blanking(32)
+    return case
+
+
+def build_commit_spacing(rng):
+    # Bright paper in a full-width row, one-line frames 12 cycles over the rule for 32 tile columns, then dim paper
+    # in full-width rows, where a count that the first commit left behind moves a paper white
+    case = SpacedCase("commit_spacing", tiles=[0, 27, 31])
+    case.one_line_frame(*bleed_line(model.MAX_WIDTH, 246, 244, 0, rng, strength=60))
+    widths = [32, 36, 40, 33, 38]
+    case.one_line_frame(*bleed_line(widths[0], 216, 212, 1, rng), gap=run_on_edges(model.MAX_WIDTH))
+    for number in range(1, len(widths)):
+        spacing = commit_cycles(model.TILE_COLUMNS, widths[number - 1]) + 12
+        case.one_line_frame(*bleed_line(widths[number], 216, 212, number + 1, rng), spacing=spacing)
+    case.one_line_frame(*bleed_line(model.MAX_WIDTH, 200, 196, 6, rng), gap=SHORT_BLANKING_EDGES)
+    case.one_line_frame(*bleed_line(34, 216, 212, 7, rng), gap=run_on_edges(model.MAX_WIDTH))
+    case.one_line_frame(*bleed_line(model.MAX_WIDTH, 200, 196, 8, rng), gap=SHORT_BLANKING_EDGES)
+    case.blanking(model.MAX_WIDTH)
+    return case
+
+
+def build_commit_corners(rng):
+    # Eight tile columns, then 40 pixel cycles first and 168 without pixels before the next row, then rows of one
+    # tile column 208 cycles apart, one of them with the most pixels that the frame spacing allows
+    case = SpacedCase("commit_corners", tiles=[0, 7])
+    case.one_line_frame(*bleed_line(8 * model.SEGMENT_LENGTH, 230, 226, 0, rng))
+    case.one_line_frame(*bleed_line(40, 216, 212, 1, rng), gap=run_on_edges(8 * model.SEGMENT_LENGTH))
+    case.one_line_frame(*bleed_line(27, 216, 212, 2, rng), spacing=commit_cycles(8, 40) + 8)
+    case.one_line_frame(*bleed_line(53, 216, 212, 3, rng), spacing=commit_cycles(1, 27) + 8)
+    case.one_line_frame(*bleed_line(1, 216, 212, 4, rng), spacing=commit_cycles(1, 53) + 8)
+    case.blanking(64)
+    return case
+
+
+# Padded lines
+
+PADDING_IDLE_EDGES = 1300
+
+
+def build_padding(rng):
+    # Short lines padded up to W, each EAV followed by enough idle edges that the core never waits for input
+    case = Case("padding")
+    for widths in ((1000, 1000, 0, 1000, 3, 1000, 1000), (1000, 1000, 10), (500, 500, 0)):
+        width = widths[0]
+        front, back = plain_frame(len(widths), width, rng, shift_x=-3, shift_y=1)
+        lines = frame_lines(front, back)
+        for line, count in zip(lines, widths):
+            del line[4 + count:-4]
+            case.send(line)
+            case.idle(PADDING_IDLE_EDGES)
+        case.send(model.code_words(0, 1, 1))
+        case.frames += 1
+
+        # Count the idle gap in the line time, so the next frame start keeps to the run-on time
+        case.idle(3 * (width + 8 + PADDING_IDLE_EDGES))
+    return case
+
+
 BUILDERS = [
     ("small", build_small),
     ("workload", build_workload),
@@ -678,6 +799,10 @@ BUILDERS = [
     ("mirrored_tiles", build_mirrored_tiles),
     ("white_after_reset", build_white_after_reset),
     ("short_frames", build_short_frames),
+    ("commit_blanking", build_commit_blanking),
+    ("commit_spacing", build_commit_spacing),
+    ("commit_corners", build_commit_corners),
+    ("padding", build_padding),
 ]
 
 
