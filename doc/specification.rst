@@ -236,8 +236,12 @@ address in one cycle. The following rules apply.
 During tile row n+1 the finished half of row n is scanned for paper white and
 then cleared with the write mask. The scan and clear use the cycles that the
 pixel stream leaves free. The core clock runs 15% faster than the pair rate, and
-every line has at least eight code words of blanking, so a tile row offers far
-more than the 16 reads and 16 writes per tile column that the commit needs.
+every line has at least eight code words of blanking, so a tile row of 128
+lines offers far more than the 16 reads and 16 writes per tile column that the
+commit needs. A short last tile row relies on the vertical blanking of section
+Tile-state RAMs. The scan keeps each tile column's paper white bin in a
+32-entry register table, which the commits of both faces read, so the scan
+never waits for a commit.
 
 Tile-state RAMs
 ---------------
@@ -263,11 +267,14 @@ share a word, because they work on different parities.
 
 The commit of tile row n waits 32 core cycles after tile row n+1 starts, so that
 the votes of row n's last segments arrive first. It then writes all 32 tiles of
-word n & 1. Tiles beyond the line width get dx = 0, dy = 0 and paper white 248.
-Counted from the start of tile row n+1, the commit takes about 130 core cycles
-plus 16 cycles of histogram reads for each tile column in use. The histogram
-reads use only core cycles in which its face processes no pixel, and the clear
-of the finished half follows them.
+word n & 1, first the tiles beyond the line width, which get dx = 0, dy = 0 and
+paper white 248, then the tiles in use, each as soon as both faces' scans have
+finished its tile column. The histogram scan reads only in core cycles in
+which its face processes no pixel, and the clear of the finished half follows
+it. Counted from the start of tile row n+1, the scan and clear end after at
+most 16 cycles without pixels for each tile column of tile row n, plus 5. The
+commit ends at most 2 cycles after the scan, but no earlier than about 100 core
+cycles, the time that the wait and the tiles beyond the line take.
 
 Parameters committed for tile row n take effect with the first processed pixel
 of tile row n+2 and stay fixed for that whole tile row, because each run reads

@@ -10,13 +10,11 @@ module histogram #(
   input  [12:0] st_width,
   input         st_parity,
   input  [7:0]  own_pixel,
-  output        white_own_valid,
-  input         white_own_ready,
-  output        white_other_valid,
-  input         white_other_ready,
-  output [4:0]  white_tile,
-  output        white_parity,
-  output [7:0]  white_value,
+  output [5:0]  white_done,
+  input  [4:0]  white_own_tile,
+  output [7:0]  white_own_value,
+  input  [4:0]  white_other_tile,
+  output [7:0]  white_other_value,
   output        init_done,
   output        scan_late,
   input         bist_enable,
@@ -72,11 +70,8 @@ module histogram #(
   reg  [9:0] clear_index;
   reg [15:0] best_count;
   reg  [3:0] best_bin;
-  reg        result_own;
-  reg        result_other;
-  reg  [4:0] result_tile;
-  reg        result_parity;
-  reg  [7:0] result_value;
+  reg  [5:0] white_done_q;
+  reg  [3:0] white_bins [0:31];
   reg        scan_late_q;
 
   wire [31:0] read_data;
@@ -136,14 +131,11 @@ module histogram #(
   // Choose read port user. The scan reads only after the last pixel write of
   // the finished row, and skips an edge whose write hits the same word.
   wire        pixel_read = request_valid & !(write_enable & (write_address == request_address));
-  wire        scan_tile_real = {1'b0, scan_index[8:4]} < scan_tiles;
+  wire        scan_finished = scan_index[9] | ({1'b0, scan_index[8:4]} >= scan_tiles);
   wire        scan_in_flight = read_scan | update_scan;
   wire        old_row_in_flight = (read_valid & !read_scan & (read_parity == scan_parity)) | (update_valid & !update_scan & (update_parity == scan_parity));
-  wire        result_busy = result_own | result_other;
-  wire        tile_open = (scan_index[3:0] != 4'd0) | (!result_busy & !scan_in_flight);
-  wire        scan_ready = scan_active & !scan_index[9] & !init_active;
-  wire        scan_read = scan_ready & scan_tile_real & !request_valid & !old_row_in_flight & tile_open & !(write_enable & (write_address == scan_index[8:0]));
-  wire        scan_skip = scan_ready & !scan_tile_real & !result_busy & !scan_in_flight;
+  wire        scan_ready = scan_active & !scan_finished & !init_active;
+  wire        scan_read = scan_ready & !request_valid & !old_row_in_flight & !(write_enable & (write_address == scan_index[8:0]));
   wire        read_enable = pixel_read | scan_read;
   wire  [8:0] read_address_port = request_valid ? request_address : scan_index[8:0];
 
@@ -160,7 +152,8 @@ module histogram #(
     end
   end
 
-  // Track reads and updates
+  // Track reads and updates. A tile-row change drops the scan reads in
+  // flight, so a cut scan leaves no result in the new one.
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
@@ -175,12 +168,12 @@ module histogram #(
       update_issued <= 1'b0;
     end else begin
       read_valid <= request_valid;
-      read_scan <= scan_read;
+      read_scan <= scan_read & !row_change;
       read_address <= read_address_port;
       read_parity <= request_parity;
       read_issued <= pixel_read;
       update_valid <= read_valid;
-      update_scan <= read_scan;
+      update_scan <= read_scan & !row_change;
       update_address <= read_address;
       update_parity <= read_parity;
       update_issued <= read_issued;
@@ -256,13 +249,11 @@ module histogram #(
     end else begin
       if (scan_read) begin
         scan_index <= scan_index + 10'd1;
-      end else if (scan_skip) begin
-        scan_index <= scan_index + 10'd16;
       end
       if (clear_write) begin
         clear_index <= clear_index + 10'd1;
       end
-      if (scan_index[9] & clear_limit_reached & !scan_in_flight & !result_busy) begin
+      if (scan_finished & clear_limit_reached & !scan_in_flight) begin
         scan_active <= 1'b0;
       end
     end
@@ -301,41 +292,29 @@ module histogram #(
     end
   end
 
-  // Hold paper white until both tile states take it
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      result_own <= 1'b0;
-      result_other <= 1'b0;
-      result_tile <= 5'd0;
-      result_parity <= 1'b0;
-      result_value <= 8'd0;
-    end else if (update_scan & (update_address[3:0] == 4'd15)) begin
-      result_own <= 1'b1;
-      result_other <= 1'b1;
-      result_tile <= update_address[8:4];
-      result_parity <= scan_parity;
-      result_value <= {winner_bin, 4'd8};
-    end else if (scan_skip) begin
-      result_own <= 1'b1;
-      result_other <= 1'b1;
-      result_tile <= scan_index[8:4];
-      result_parity <= scan_parity;
-      result_value <= 8'd248;
-    end else begin
-      if (white_own_ready) begin
-        result_own <= 1'b0;
-      end
-      if (white_other_ready) begin
-        result_other <= 1'b0;
-      end
+  // Keep each tile column's paper white bin for the commits
+  wire       column_scanned = update_scan & (update_address[3:0] == 4'd15);
+
+  always @(posedge clock) begin
+    if (column_scanned) begin
+      white_bins[update_address[8:4]] <= winner_bin;
     end
   end
 
-  assign white_own_valid = result_own;
-  assign white_other_valid = result_other;
-  assign white_tile = result_tile;
-  assign white_parity = result_parity;
-  assign white_value = result_value;
+  // Count the scanned tile columns of the current scan
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      white_done_q <= 6'd0;
+    end else if (row_change) begin
+      white_done_q <= 6'd0;
+    end else if (column_scanned) begin
+      white_done_q <= {1'b0, update_address[8:4]} + 6'd1;
+    end
+  end
+
+  assign white_done = white_done_q;
+  assign white_own_value = {white_bins[white_own_tile], 4'd8};
+  assign white_other_value = {white_bins[white_other_tile], 4'd8};
   assign init_done = init_done_q;
   assign scan_late = scan_late_q;
 

@@ -166,21 +166,15 @@ wire [4:0]  offset_dx;
 wire [1:0]  offset_dy;
 
 // paper white
-wire        front_white_own_valid;
-wire        front_white_own_ready;
-wire        front_white_other_valid;
-wire        front_white_other_ready;
-wire [4:0]  front_white_tile;
-wire        front_white_parity;
-wire [7:0]  front_white_value;
+wire [5:0]  front_white_done;
+wire [7:0]  front_white_own_value;
+wire [7:0]  front_white_other_value;
 wire        front_histogram_ready;
-wire        back_white_own_valid;
-wire        back_white_own_ready;
-wire        back_white_other_valid;
-wire        back_white_other_ready;
-wire [4:0]  back_white_tile;
-wire        back_white_parity;
-wire [7:0]  back_white_value;
+wire [5:0]  back_white_done;
+wire [7:0]  back_white_own_value;
+wire [7:0]  back_white_other_value;
+wire [4:0]  front_commit_tile;
+wire [4:0]  back_commit_tile;
 wire        back_histogram_ready;
 wire        front_tile_ready;
 wire        back_tile_ready;
@@ -520,13 +514,11 @@ histogram #(
   .st_width          (st_width),
   .st_parity         (st_parity),
   .own_pixel         (st_f_own),
-  .white_own_valid   (front_white_own_valid),
-  .white_own_ready   (front_white_own_ready),
-  .white_other_valid (front_white_other_valid),
-  .white_other_ready (front_white_other_ready),
-  .white_tile        (front_white_tile),
-  .white_parity      (front_white_parity),
-  .white_value       (front_white_value),
+  .white_done        (front_white_done),
+  .white_own_tile    (front_commit_tile),
+  .white_own_value   (front_white_own_value),
+  .white_other_tile  (back_commit_tile),
+  .white_other_value (front_white_other_value),
   .init_done         (front_histogram_ready),
   .scan_late         (front_scan_late),
   .bist_enable       (bist_enable),
@@ -549,13 +541,11 @@ histogram #(
   .st_width          (st_width),
   .st_parity         (st_parity),
   .own_pixel         (st_b_own),
-  .white_own_valid   (back_white_own_valid),
-  .white_own_ready   (back_white_own_ready),
-  .white_other_valid (back_white_other_valid),
-  .white_other_ready (back_white_other_ready),
-  .white_tile        (back_white_tile),
-  .white_parity      (back_white_parity),
-  .white_value       (back_white_value),
+  .white_done        (back_white_done),
+  .white_own_tile    (back_commit_tile),
+  .white_own_value   (back_white_own_value),
+  .white_other_tile  (front_commit_tile),
+  .white_other_value (back_white_other_value),
   .init_done         (back_histogram_ready),
   .scan_late         (back_scan_late),
   .bist_enable       (bist_enable),
@@ -595,16 +585,11 @@ tile_state #(
   .writeback_valid    (front_writeback_valid),
   .writeback_tile     (front_writeback_tile),
   .writeback_k        (front_writeback_k),
-  .own_white_valid    (front_white_own_valid),
-  .own_white_ready    (front_white_own_ready),
-  .own_white_tile     (front_white_tile),
-  .own_white_parity   (front_white_parity),
-  .own_white_value    (front_white_value),
-  .other_white_valid  (back_white_other_valid),
-  .other_white_ready  (back_white_other_ready),
-  .other_white_tile   (back_white_tile),
-  .other_white_parity (back_white_parity),
-  .other_white_value  (back_white_value),
+  .white_tile         (front_commit_tile),
+  .own_white_done     (front_white_done),
+  .own_white_value    (front_white_own_value),
+  .other_white_done   (back_white_done),
+  .other_white_value  (back_white_other_value),
   .offset_out_valid   (offset_valid),
   .offset_out_ready   (offset_ready),
   .offset_out_tile    (offset_tile),
@@ -664,16 +649,11 @@ tile_state #(
   .writeback_valid    (back_writeback_valid),
   .writeback_tile     (back_writeback_tile),
   .writeback_k        (back_writeback_k),
-  .own_white_valid    (back_white_own_valid),
-  .own_white_ready    (back_white_own_ready),
-  .own_white_tile     (back_white_tile),
-  .own_white_parity   (back_white_parity),
-  .own_white_value    (back_white_value),
-  .other_white_valid  (front_white_other_valid),
-  .other_white_ready  (front_white_other_ready),
-  .other_white_tile   (front_white_tile),
-  .other_white_parity (front_white_parity),
-  .other_white_value  (front_white_value),
+  .white_tile         (back_commit_tile),
+  .own_white_done     (back_white_done),
+  .own_white_value    (back_white_own_value),
+  .other_white_done   (front_white_done),
+  .other_white_value  (front_white_other_value),
   .offset_out_valid   (),
   .offset_out_ready   (1'b1),
   .offset_out_tile    (),

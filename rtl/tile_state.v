@@ -26,15 +26,10 @@ module tile_state #(
   input         writeback_valid,
   input  [4:0]  writeback_tile,
   input  [11:0] writeback_k,
-  input         own_white_valid,
-  output        own_white_ready,
-  input  [4:0]  own_white_tile,
-  input         own_white_parity,
+  output [4:0]  white_tile,
+  input  [5:0]  own_white_done,
   input  [7:0]  own_white_value,
-  input         other_white_valid,
-  output        other_white_ready,
-  input  [4:0]  other_white_tile,
-  input         other_white_parity,
+  input  [5:0]  other_white_done,
   input  [7:0]  other_white_value,
   output        offset_out_valid,
   input         offset_out_ready,
@@ -215,12 +210,13 @@ module tile_state #(
   wire        pending_parity = !pending_need0[0];
   wire        vote_read_request = (BACK == 0) & (vote_count != 2'd0) & !vote_busy;
   wire        vote_write_request = (BACK == 0) & vote_loaded;
-  wire        commit_read_request = (BACK == 0) & (commit_state == COMMIT_FETCH) & ({1'b0, commit_tile} < commit_tiles) & !((vote_count != 2'd0) & (vote_parity_q[0] == commit_parity));
-  wire        own_match = own_white_valid & (own_white_tile == commit_tile) & (own_white_parity == commit_parity);
-  wire        other_match = other_white_valid & (other_white_tile == commit_tile) & (other_white_parity == commit_parity);
+  wire        commit_beyond = {1'b0, commit_tile} >= commit_tiles;
+  wire        commit_read_request = (BACK == 0) & (commit_state == COMMIT_FETCH) & !commit_beyond & !((vote_count != 2'd0) & (vote_parity_q[0] == commit_parity));
+  wire        own_scanned = commit_beyond | (own_white_done > {1'b0, commit_tile});
+  wire        other_scanned = commit_beyond | (other_white_done > {1'b0, commit_tile});
   wire        offset_match = offset_in_valid & (offset_in_tile == commit_tile) & (offset_in_parity == commit_parity);
   wire        offsets_ready = (BACK != 0) ? offset_match : !offset_valid_q;
-  wire        commit_write_request = (commit_state == COMMIT_STORE) & own_match & other_match & offsets_ready;
+  wire        commit_write_request = (commit_state == COMMIT_STORE) & own_scanned & other_scanned & offsets_ready;
 
   // Arbitrate the single port, prefetch first
   wire        grant_init = init_active & !init_index[6];
@@ -234,9 +230,12 @@ module tile_state #(
   wire        grant_vote_read = free_after_writes & vote_read_request;
   wire        grant_commit_read = free_after_writes & !vote_read_request & commit_read_request;
 
-  // Take offsets from own sums or from the front face
+  // Take offsets from own sums or from the front face, paper white from the
+  // scans or 248 beyond the line
   wire  [4:0] commit_write_dx = (BACK != 0) ? offset_in_dx : commit_dx;
   wire  [1:0] commit_write_dy = (BACK != 0) ? offset_in_dy : commit_dy;
+  wire  [7:0] commit_pw_own = commit_beyond ? 8'd248 : own_white_value;
+  wire  [7:0] commit_pw_oth = commit_beyond ? 8'd248 : other_white_value;
 
   reg         ram_enable;
   reg         ram_write;
@@ -276,7 +275,7 @@ module tile_state #(
     end else if (grant_commit_write) begin
       ram_write = 1'b1;
       ram_address = {commit_parity, commit_tile};
-      ram_write_data = {29'd0, other_white_value, own_white_value, 12'd0, commit_write_dy, commit_write_dx};
+      ram_write_data = {29'd0, commit_pw_oth, commit_pw_own, 12'd0, commit_write_dy, commit_write_dx};
       ram_write_mask = MASK_COMMIT;
     end else if (grant_vote_read) begin
       ram_address = {vote_parity_q[0], vote_tile_q[4:0]};
@@ -548,8 +547,11 @@ module tile_state #(
   wire [11:0] rounded_dx = word_sum_dx + 12'd64;
   wire  [8:0] rounded_dy = word_sum_dy + 9'd64;
 
-  // Commit the finished tile row
+  // Commit the finished tile row, starting with the tiles beyond the line.
+  // These need no scan, so they are done while the scan waits for cycles
+  // without pixels.
   wire        commit_advance = grant_commit_write;
+  wire  [4:0] commit_first = row_tiles[4:0];
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -565,7 +567,7 @@ module tile_state #(
       commit_delay <= 5'd31;
       commit_parity <= last_parity;
       commit_tiles <= row_tiles;
-      commit_tile <= 5'd0;
+      commit_tile <= commit_first;
     end else begin
       case (commit_state)
         COMMIT_WAIT: begin
@@ -577,7 +579,7 @@ module tile_state #(
         COMMIT_FETCH: begin
           if (grant_commit_read) begin
             commit_state <= COMMIT_LAND;
-          end else if ({1'b0, commit_tile} >= commit_tiles) begin
+          end else if (commit_beyond) begin
             commit_dx <= 5'd0;
             commit_dy <= 2'd0;
             commit_state <= COMMIT_STORE;
@@ -593,7 +595,7 @@ module tile_state #(
         COMMIT_STORE: begin
           if (commit_advance) begin
             commit_tile <= commit_tile + 5'd1;
-            if (commit_tile == 5'd31) begin
+            if (commit_tile + 5'd1 == commit_tiles[4:0]) begin
               commit_state <= COMMIT_IDLE;
             end else begin
               commit_state <= (BACK != 0) ? COMMIT_STORE : COMMIT_FETCH;
@@ -636,15 +638,12 @@ module tile_state #(
     end
   end
 
-  // Take inputs when committed, drop stale ones
+  // Take offsets when committed, drop stale ones
   wire commit_open = (commit_state != COMMIT_IDLE);
-  wire own_stale = own_white_valid & !(own_match & commit_open);
-  wire other_stale = other_white_valid & !(other_match & commit_open);
   wire offset_stale = offset_in_valid & !(offset_match & commit_open);
 
-  assign own_white_ready = commit_advance | own_stale;
-  assign other_white_ready = commit_advance | other_stale;
   assign offset_in_ready = (BACK != 0) & (commit_advance | offset_stale);
+  assign white_tile = commit_tile;
 
   // Read back one word for the registers
   always @(posedge clock or negedge reset_n) begin
