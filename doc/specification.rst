@@ -35,8 +35,9 @@ clock domain and launches the words on both edges of the forwarded clock at the
 east pads.
 
 At the end of a frame the last two lines have no later input to release them,
-so the code parser flushes them. Flushed pairs are paced by the output FIFO's
-almost-full flag, because the core is faster than the output.
+so the code parser flushes them. Flushed pairs, like every release that does not
+follow the input, are paced by the output FIFO's almost-full flag, because the
+core is faster than the output.
 
 Units
 =====
@@ -486,9 +487,19 @@ Words are packed in pairs, and each entry of the 32-entry output FIFO holds one
 pair, a rising-edge word and then a falling-edge word. A word without a partner
 waits for the next one. It is padded with an idle word only after a pause, given
 in *Langresse-STC interface*, section Pixel output, because padding during
-traffic would cost output bandwidth. The almost-full flag is raised at 8 entries
-and stops the release of columns. The read side pops one entry on every
+traffic would cost output bandwidth. The read side pops one entry on every
 ``pix_out_clk`` cycle and launches a pair of idle words when the FIFO is empty.
+
+The almost-full flag is raised at 8 entries. It stops every release of columns
+that can run faster than the output drains, which covers the padding of a short
+line, the flush, the rest of a line that is released whole once the line two
+below it completes, and the backlog that a held input leaves in the input FIFO
+until the reader finds that FIFO empty. Columns released by pixels arriving at
+the pins are not stopped. They leave at the input rate, and a stall would only
+let the line lead fall behind the input. The flag stops the next stream step,
+so at most about 18 columns are still in the pipeline, and with the codes of a
+line end and a frame end they add at most 18 entries. The FIFO therefore never
+holds more than 26 of its 32 entries.
 
 Data, valid and the forwarded clock each leave through a DDR register on the
 output branch of the pixel clock. The data and valid registers are reset by

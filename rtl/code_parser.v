@@ -118,6 +118,21 @@ module code_parser #(
 
   assign in_fifo_pop = ~in_fifo_empty & ~hold_input;
 
+  // Mark the backlog that a hold leaves in the input FIFO
+  // It lasts until the reader finds the FIFO empty, which shows that it has
+  // caught up with the pixel clock.
+  reg backlog_q;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      backlog_q <= 1'b0;
+    end else if (hold_input) begin
+      backlog_q <= 1'b1;
+    end else if (in_fifo_empty) begin
+      backlog_q <= 1'b0;
+    end
+  end
+
   // Classify the word
   wire [15:0] word = in_fifo_data[15:0];
   wire        take = in_fifo_pop & in_fifo_data[16] & init_ready_q;
@@ -350,11 +365,14 @@ module code_parser #(
   wire [12:0] released = all_released ? width_q : (lines_ahead_q == 3'd2) ? count_q : 13'd0;
   wire        column_last = column_q == width_last_q;
 
-  // Pace only the flush by the output FIFO
-  // Inside a frame the release follows the input and the output drains at
-  // the same rate. Pacing normal lines would let the line lead fall behind
-  // the input by a few cycles a line.
-  wire        step_allowed = process_active_q & ~stream_line_start_q & ~(out_almost_full & flushing_q) & (x_q[12] | ({1'b0, x_q[11:0]} < released));
+  // Pace every release that runs ahead of the input
+  // Padding, the flush, a line released whole and the backlog of the input
+  // FIFO release up to one column per core cycle, faster than the output
+  // drains. Columns released by live input leave at the input rate and are
+  // not paced, because a stall there would let the line lead fall behind the
+  // input by a few cycles a line.
+  wire        release_paced = all_released | padding_q | backlog_q;
+  wire        step_allowed = process_active_q & ~stream_line_start_q & ~(out_almost_full & release_paced) & (x_q[12] | ({1'b0, x_q[11:0]} < released));
 
   // select the line buffers' ready flags by the word ends of the step under way
   wire [1:0]  word_ends = {stream_step_q & mirror_word_end_q, stream_step_q & word_end_q};
