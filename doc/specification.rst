@@ -503,13 +503,15 @@ holds more than 26 of its 32 entries.
 
 Data, valid and the forwarded clock each leave through a DDR register on the
 output branch of the pixel clock. The data and valid registers are reset by
-``rst_n``, and the datapath reset reaches them only through the FIFO's empty
-flag, so it cuts the output at a word boundary. The clock's register has no
-reset, so ``pix_out_clk`` keeps running through every reset while
-``pix_in_clk`` runs, and a reset asserted at any phase never shortens one of its
-pulses. Four delay cells follow each data and valid register and
-give the output hold its margin. The resulting delay after each clock edge is
-given in *Langresse-STC interface*, section Port timing.
+``rst_n``. The datapath reset reaches them only through the FIFO's empty flag,
+and it enters the output side through a synchronizer on ``pix_out_clk``, so the
+flag falls just after a rising edge of that clock. Each register therefore
+samples a settled value, and the output stops between two entries. The clock's
+register has no reset, so ``pix_out_clk`` keeps running through every reset
+while ``pix_in_clk`` runs, and a reset asserted at any phase never shortens one
+of its pulses. Four delay cells follow each data and valid register and give
+the output hold its margin. The resulting delay after each clock edge is given
+in *Langresse-STC interface*, section Port timing.
 
 Resets
 ======
@@ -517,10 +519,17 @@ Resets
 ``rst_n`` asserts asynchronously everywhere. It is released through a reset
 synchronizer in each of the ``clk``, pixel input and pixel output domains. The
 datapath reset is the OR of SOFT_RESET.datapath, BIST_CONTROL.bist_run and a
-BIST run in progress, all in the ``clk`` domain. It reaches both pixel sides
-through reset synchronizers in their domains, asserted asynchronously and
-released on the domain's clock. The SPI clock does not run between frames, so
-the SPI frame logic has no synchronizer.
+BIST run in progress, all in the ``clk`` domain. The pixel input side takes it
+asynchronously and is released on ``pix_in_clk``. That is safe because every
+register that samples a value of the input side is in the datapath reset as
+well. The pixel output side feeds the output pins, so it takes the datapath
+reset through a two-flop synchronizer on ``pix_out_clk``, and the reset
+asserts and releases there two or three edges after it changes in the ``clk``
+domain. A datapath reset that lasts 16 core cycles also clears that
+synchronizer directly, so the output side is reset even while ``pix_in_clk`` is
+stopped. With the clock running, the synchronizer is already clear by then.
+The SPI clock does not run between frames, so the SPI frame logic has no
+synchronizer.
 It is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and
 ``spi_cs_n`` falling releases it, timed as a recovery check to the first rising
 edge of ``spi_sclk``. In test mode the synchronizers are bypassed, ``rst_n``
@@ -555,15 +564,17 @@ drives every reset directly and the SPI frame reset is ``rst_n`` alone.
        right after its last bit.
      - 40 ns between frames
 
-Every reset asserts asynchronously, so no pipeline needs a long pulse to be
-cleared. The lengths come from the clocks. The 100 ns of ``rst_n`` are five
+Every reset but the datapath reset of the output side asserts asynchronously,
+so no pipeline needs a long pulse to be cleared. The lengths come from the
+clocks. The 100 ns of ``rst_n`` are five
 pixel clock periods, so each pixel-side synchronizer sees several edges with its
 input low and every domain is released after ``rst_n`` rises, with the pad and
 reset network delays covered many times over. The BIST collars have no reset and
 settle from the controller's reset values within four core cycles, so ``rst_n``
 must also span four cycles of a running ``clk``. This binds when ``clk`` runs
 below 40 MHz. The datapath reset starts in the ``clk`` domain and reaches the
-pixel domains through synchronizers, so it is held twice as long. A SOFT_RESET
+pixel domains through synchronizers, so it is held twice as long. That also
+covers the 16 core cycles after which it clears the output side directly. A SOFT_RESET
 write sequence meets this by itself, because the frame that clears the bit takes
 at least 32 SPI clock periods (1.28 us). The 50 ns from ``rst_n`` rising to
 ``spi_cs_n`` falling covers the recovery of the SPI hand-off flops, which are

@@ -224,7 +224,8 @@ assign first_word = fifo_read_empty ? 17'd0 : fifo_read_data[33:17];
 assign second_word = fifo_read_empty ? 17'd0 : fifo_read_data[16:0];
 
 // The launch registers see the datapath reset only through the FIFO's empty
-// flag, so a datapath reset cuts the output at a word boundary.
+// flag. That reset reaches the FIFO's read side just after a pix_out_clk
+// edge, so the output stops between two entries.
 genvar bit_index;
 generate
   for (bit_index = 0; bit_index < 17; bit_index = bit_index + 1) begin : g_launch
