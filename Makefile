@@ -171,6 +171,7 @@ signoff: $(BUILD)/final/6_final.gds
 # Formal proofs behind timing exceptions
 proofs:
 	sby -f tests/formal/ddr_out.sby -d $(BUILD)/proofs/ddr_out
+	sby -f tests/formal/launch_inputs.sby --prefix $(BUILD)/proofs/launch_inputs
 
 check-floorplan: $(BUILD)/3_place.odb
 	ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -43,6 +43,9 @@ grep -q "^SIGNOFF PASS" "$results/signoff.log" || { failed=$((failed + 1)); echo
 # Prove the order of the output DDR muxes
 run_check ddr_out_proof sby -f tests/formal/ddr_out.sby -d "$results/ddr_out_proof"
 
+# Prove that the datapath reset reaches the output launch only at its clock edges
+run_check launch_inputs_proof sby -f tests/formal/launch_inputs.sby --prefix "$results/launch_inputs_proof"
+
 # Simulate the final netlist
 for check in scan bist four_state capture output_frame; do
   run_check "netlist_$check" scripts/netlist_sim.sh $check "$build/final/6_final.v" "$results/netlist_$check"

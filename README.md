@@ -177,7 +177,7 @@ Open:
 | `python3 scripts/timing_table.py REPORT --run NAME --commit COMMIT --out FILE` | the timing summary per mode and corner of a sign-off report |
 | `make eco` | the timing ECO on the routed database, in its electrical, functional, shift and capture rounds, the touch-up round on sign-off's extraction of the rerouted design with the memory-input buffers of run tu-7 (`MEMORY_INPUT_BUFFERS=0` leaves them out, as in release 1.0), and the last slew round of run tu-12 on sign-off's extraction of the touch-up; `make final` builds on it |
 | `make signoff` | rebuilds the layout to GDS and runs `signoff run` with the project's own checks |
-| `make proofs` | the formal proof behind the output DDR exception |
+| `make proofs` | the formal proofs behind the output DDR exception and behind the datapath reset crossing into the output launch |
 | `ODB=... QT_QPA_PLATFORM=offscreen openroad -no_init -gui -no_splash scripts/grid_estimate.tcl` | an estimate of the supply drop of a placed or routed database, split into pad, ring, upper grid and local path, with `REBUILD=1` to build the grid again from `flow/pdn.tcl` and `INST_POWER` for sign-off's instance power |
 | `python3 scripts/power_maps.py IR_FOLDER [--hot-spots-only]` | sign-off's IR maps as pictures, the current density against the LEF's limits and the hot spots by the specification's criterion |
 | `ODB=... openroad -no_init -exit scripts/clock_cell_density.tcl` | the densest windows of clock cells in the core tree |
