@@ -3,9 +3,9 @@
 # Bound the pixel and core crossings
 # The FIFOs pass Gray pointers through synchronizers and hold their data words
 # until the pointer has crossed, so each path needs only a bound below the core period.
-# The same bound covers the datapath reset, which enters the output side at the
-# first stage of a synchronizer and clears only the input side's synchronizer
-# directly, and the clear of a long datapath reset at the output synchronizer.
+# The same bound covers the datapath reset's clear of the input side's reset
+# synchronizer and of the output side's catch flop. Past the catch flop the
+# output side's reset is an ordinary pix_out_clk path.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_in_clk] -to [get_clocks clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_in_clk]
 set_false_path -hold -from [get_clocks pix_in_clk] -to [get_clocks clk]

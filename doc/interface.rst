@@ -475,8 +475,9 @@ follows, or the order is free as stated.
      - The new word, because the data is valid 8 core cycles after the write
        is handed over and any SPI read frame is later
    * - BIST started during traffic
-     - The datapath reset asserts at once. The frame in progress is lost, and
-       the output stops at a word boundary.
+     - The datapath reset asserts at once in the core. The frame in progress is
+       lost, and the output stops at a word boundary within three
+       ``pix_out_clk`` cycles.
    * - BIST_CONTROL.bist_run cleared while a run is in progress
      - The run completes, and the datapath reset is released at its end
    * - ``rst_n`` asserted while a run is in progress

@@ -505,7 +505,7 @@ Data, valid and the forwarded clock each leave through a DDR register on the
 output branch of the pixel clock. The data and valid registers are reset by
 ``rst_n``. The datapath reset reaches them only through the FIFO's empty flag,
 and it enters the output side through a synchronizer on ``pix_out_clk``, so the
-flag falls just after a rising edge of that clock. Each register therefore
+flag rises just after a rising edge of that clock. Each register therefore
 samples a settled value, and the output stops between two entries. The clock's
 register has no reset, so ``pix_out_clk`` keeps running through every reset
 while ``pix_in_clk`` runs, and a reset asserted at any phase never shortens one
@@ -522,12 +522,13 @@ datapath reset is the OR of SOFT_RESET.datapath, BIST_CONTROL.bist_run and a
 BIST run in progress, all in the ``clk`` domain. The pixel input side takes it
 asynchronously and is released on ``pix_in_clk``. That is safe because every
 register that samples a value of the input side is in the datapath reset as
-well. The pixel output side feeds the output pins, so it takes the datapath
-reset through a two-flop synchronizer on ``pix_out_clk``, and the reset
-asserts and releases there two or three edges after it changes in the ``clk``
-domain. A datapath reset that lasts 16 core cycles also clears that
-synchronizer directly, so the output side is reset even while ``pix_in_clk`` is
-stopped. With the clock running, the synchronizer is already clear by then.
+well. The pixel output side feeds the output pins, so the datapath reset
+clears only a catch flop there, which a two-flop synchronizer on
+``pix_out_clk`` follows. The synchronizer is cleared by ``rst_n`` alone, so
+the output side's reset asserts and releases two or three ``pix_out_clk``
+edges after the datapath reset changes, just after a rising edge. The catch
+flop holds the request while ``pix_in_clk`` is stopped, and the output side is
+reset at the first edges after the clock starts again.
 The SPI clock does not run between frames, so the SPI frame logic has no
 synchronizer.
 It is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and
@@ -573,8 +574,7 @@ reset network delays covered many times over. The BIST collars have no reset and
 settle from the controller's reset values within four core cycles, so ``rst_n``
 must also span four cycles of a running ``clk``. This binds when ``clk`` runs
 below 40 MHz. The datapath reset starts in the ``clk`` domain and reaches the
-pixel domains through synchronizers, so it is held twice as long. That also
-covers the 16 core cycles after which it clears the output side directly. A SOFT_RESET
+pixel domains through synchronizers, so it is held twice as long. A SOFT_RESET
 write sequence meets this by itself, because the frame that clears the bit takes
 at least 32 SPI clock periods (1.28 us). The 50 ns from ``rst_n`` rising to
 ``spi_cs_n`` falling covers the recovery of the SPI hand-off flops, which are

@@ -26,7 +26,6 @@ wire core_reset_sync_n;
 wire pix_in_reset_sync_n;
 wire pix_out_reset_sync_n;
 wire pix_out_launch_sync_n;
-wire pix_out_clear_n;
 reg  datapath_hold;
 
 // Run every register on clk only while scan shifts
@@ -93,37 +92,25 @@ sync_cell u_pix_in_sync (
 
 assign pix_in_reset_n = test_mode ? rst_n : pix_in_reset_sync_n;
 
-// Clear the output side directly after 16 cycles of hold
-// Its synchronizer needs pixel clock edges, so a stopped pix_in_clk would keep
-// the output side out of the datapath reset. A running clock has cleared the
-// synchronizer long before, so this clear then changes no value.
-reg [3:0] hold_cycles;
-reg       hold_long;
+// Catch the datapath reset for the pixel output side
+// The catch flop is cleared at once and holds the request while pix_in_clk is
+// stopped. The synchronizer behind it is cleared only by rst_n, so the output
+// side's reset asserts and releases just after a pix_out_clk edge, and the
+// FIFO's empty flag never changes inside a launch register's setup window.
+reg pix_out_reset_catch_n;
 
-always @(posedge clk or negedge core_reset_n) begin
-  if (!core_reset_n) begin
-    hold_cycles <= 4'd0;
-    hold_long <= 1'b0;
+always @(posedge pix_out_clock or negedge datapath_reset_n) begin
+  if (!datapath_reset_n) begin
+    pix_out_reset_catch_n <= 1'b0;
   end else begin
-    if (!datapath_hold) begin
-      hold_cycles <= 4'd0;
-    end else if (hold_cycles != 4'd15) begin
-      hold_cycles <= hold_cycles + 4'd1;
-    end
-    hold_long <= datapath_hold & (hold_cycles == 4'd15);
+    pix_out_reset_catch_n <= 1'b1;
   end
 end
 
-assign pix_out_clear_n = test_mode ? rst_n : (rst_n & ~hold_long);
-
-// Pass the datapath reset to the pixel output side on its own clock
-// Both its assertion and its release then land just after a pix_out_clk
-// edge, so the FIFO's empty flag never changes inside a launch register's
-// setup window and the output stops between two entries.
 sync_cell u_pix_out_sync (
   .clock(pix_out_clock),
-  .reset_n(pix_out_clear_n),
-  .d(datapath_reset_n),
+  .reset_n(rst_n),
+  .d(pix_out_reset_catch_n),
   .q(pix_out_reset_sync_n)
 );
 

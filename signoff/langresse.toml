@@ -82,24 +82,9 @@ reason = "In capture each domain runs on its own clock, and the chain tails of e
 [[crossing]]
 scheme = "reset"
 from = ["u_core.u_clock_reset.datapath_hold"]
-to = ["u_core.u_clock_reset.u_pix_in_sync.*"]
+to = ["u_core.u_clock_reset.u_pix_in_sync.*", "u_core.u_clock_reset.pix_out_reset_catch_n*"]
 modes = ["func", "bist"]
-reason = "The datapath reset clears the pixel input side through its reset synchronizer and is released on pix_in_clk. Every register that samples a value of the input side is in the datapath reset as well, and the input side drives no pin"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_clock_reset.datapath_hold"]
-to = ["u_core.u_clock_reset.u_pix_out_sync.*"]
-gated_by = ["u_core.u_clock_reset.hold_long"]
-modes = ["func", "bist"]
-reason = "The pixel output side takes the datapath reset through a two-flop synchronizer on pix_out_clk, so its clear, and with it the FIFO's empty flag at the launch registers, changes only just after a pix_out_clk edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_clock_reset.hold_long"]
-to = ["u_core.u_clock_reset.u_pix_out_sync.*"]
-modes = ["func", "bist"]
-reason = "A datapath reset that lasts 16 core cycles also clears the output side's synchronizer, so the side is reset while pix_in_clk is stopped. With the clock running the synchronizer has taken the reset two or three edges earlier, so this clear changes no value, and the release is the synchronizer's own"
+reason = "The datapath reset clears the pixel input side's reset synchronizer and the catch flop ahead of the output side's synchronizer. The input side is released on pix_in_clk, and every register that samples one of its values is in the datapath reset as well. The output side's synchronizer is cleared only by rst_n, so the output side's reset asserts and releases on pix_out_clk"
 
 [[crossing]]
 scheme = "qualified"
