@@ -182,6 +182,8 @@ module langresse_tb;
   // Tile commit late is an error except where a test provokes it
   bit commit_late_allowed = 1'b0;
   int commit_late_reports = 0;
+  bit commit_late_watch = 1'b0;
+  real commit_late_time = -1.0;
 
   // Output clock phases
   real out_clock_change = 0.0;
@@ -2082,33 +2084,66 @@ module langresse_tb;
     commit_late();
   endtask
 
-  // Send one-line frames that each start a tile row before the commit of the row two before has ended.
-  // The gap is shorter than the run-on time that the interface asks for after a frame end code, which is
-  // the only way to make a tile row this short. The flush of a one-line frame still ends in time, so no
-  // frame is early.
+  // Send a frame of one 4,096-pixel line with its full vertical blanking, then one-line frames of 32 pixels
+  // that break the tile row spacing. The commit of the long line's 32 tile columns needs 16 x 32 + 32 core
+  // cycles without pixels, but the second short frame starts about 120 cycles after the first, so its tile row
+  // is late by the documented figures whatever the commit's own speed. The short gap also breaks the run-on time
+  // after a frame end code, which is the only way to make a tile row this short. The flush of a one-line frame of
+  // 32 pixels still ends in time, so no frame is early.
   task automatic commit_late();
     logic [15:0] frames;
     int gap = COMMIT_LATE_GAP;
+    int long_width = 4096;
+    int short_width = 32;
+    int short_frames = 8;
+    int blanking;
     void'($value$plusargs("late_gap=%d", gap));
-    $display("input stream: one-line frames %0d idle edges apart, tile rows shorter than the commit", gap);
+    $display("input stream: a %0d-pixel line, then one-line frames %0d idle edges apart, tile rows shorter than the commit", long_width, gap);
     spi_write(REG_IRQ_STATUS, IRQ_ALL);
     spi_write(REG_CODE_ERRORS, 16'h0000);
     spi_write(REG_FIFO_ERRORS, 16'h0000);
     spi_write(REG_CONTROL, 16'h0006);
     spi_read(REG_FRAME_COUNT, frames);
     commit_late_allowed = 1'b1;
+
+    // Build the stream, the long frame followed by two line times plus 588 core cycles
+    blanking = 2 * (long_width + 12) + int'($ceil(588.0 * core_period / PIXEL_HALF_PERIOD));
     stim_length = 0;
     add_idle(20);
-    for (int f = 0; f < 8; f++) begin
-      add_frame(32, 1, 0, 12 + f, -1, -1, 1'b0);
+    add_frame(long_width, 1, 0, 11, -1, -1, 1'b0);
+    add_idle(blanking);
+    for (int f = 0; f < short_frames; f++) begin
+      add_frame(short_width, 1, 0, 12 + f, -1, -1, 1'b0);
       add_idle(gap);
     end
     add_idle(1200);
-    play_synthetic("one-line frames", 32, 8, 8);
-    expect_register(REG_CODE_ERRORS, 16'h0000, 16'hFFFF, "CODE_ERRORS after one-line frames");
-    expect_register(REG_FRAME_COUNT, frames + 16'd8, 16'hFFFF, "FRAME_COUNT after one-line frames");
-    expect_register(REG_IRQ_STATUS, IRQ_COMMIT_LATE | IRQ_FRAME_DONE, IRQ_ALL, "IRQ_STATUS after tile rows shorter than the commit");
+
+    // Watch irq for the first tile commit late
     spi_write(REG_IRQ_MASK, IRQ_COMMIT_LATE);
+    commit_late_time = -1.0;
+    commit_late_watch = 1'b1;
+    fork
+      begin
+        wait (irq === 1'b1 || !commit_late_watch);
+        if (irq === 1'b1) commit_late_time = $realtime;
+      end
+    join_none
+    play_synthetic("one-line frames", 0, short_frames + 1, short_frames + 1);
+    commit_late_watch = 1'b0;
+    if (out_pixels != long_width + short_frames * short_width)
+      fail($sformatf("one-line frames: %0d output pixels, expected %0d", out_pixels, long_width + short_frames * short_width));
+
+    // The long line's tile row and the first short one keep the spacing, so no flag before the second short frame ends
+    if (commit_late_time < 0.0) fail("irq did not rise for a tile commit late");
+    else if (commit_late_time < frame_end_time[2])
+      fail($sformatf("tile commit late at %0.1f ns, before the end code of the first tile row that starts too early at %0.1f ns",
+                     commit_late_time, frame_end_time[2]));
+    else
+      $display("one-line frames: tile commit late %0.1f ns after the end code of the first tile row that starts too early",
+               commit_late_time - frame_end_time[2]);
+    expect_register(REG_CODE_ERRORS, 16'h0000, 16'hFFFF, "CODE_ERRORS after one-line frames");
+    expect_register(REG_FRAME_COUNT, frames + 16'(short_frames + 1), 16'hFFFF, "FRAME_COUNT after one-line frames");
+    expect_register(REG_IRQ_STATUS, IRQ_COMMIT_LATE | IRQ_FRAME_DONE, IRQ_ALL, "IRQ_STATUS after tile rows shorter than the commit");
     #(200.0);
     if (irq !== 1'b1) fail("irq is low with the tile commit late bit set and unmasked");
     spi_write(REG_IRQ_STATUS, IRQ_COMMIT_LATE);

@@ -638,14 +638,14 @@ def build_white_after_reset(rng):
     return case
 
 
-# Short frames at the shortest vertical blanking
+# Short frames with less than the stated vertical blanking
 
-# Vertical blanking of 5 us, the least that the tile commit allows
+# Idle edges after a frame end code, 5 us and less than the stated vertical blanking
 SHORT_BLANKING_EDGES = 500
 
 
 def build_short_frames(rng):
-    # Every frame is a tile row of one or two lines, so each commit has only the stated time
+    # Every frame is a tile row of one or two lines and one tile column, which keeps the commit spacing at 500 edges
     case = TileCase("short_frames", tiles=[0])
     case.write_register(model.REGISTER_LMS_STEP, 0x0008)
     sizes = [(32, 1), (32, 2), (48, 1), (32, 1), (40, 2), (32, 1), (64, 1), (32, 1)]
