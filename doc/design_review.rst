@@ -274,12 +274,13 @@ runs/timing-signoff-10.rst).
        pixel of tile row n+2 and stay fixed for that row. The specification
        gives the least time between tile rows and the vertical blanking that
        covers it. A tile row that starts earlier sets IRQ_STATUS bit 6.
-     - Bench runs test=errors (frames of one short line with too little
-       blanking) and test=histogram (case short_frames), and a check that
-       bit 6 stays 0 in every other run
-     - passed. Frames of one 32-pixel line 55 idle edges apart, which
-       break the interface's rule after a frame end, set bit 6. Frames of
-       one or two lines at 5 us blanking (case short_frames) leave it 0
+     - Bench runs test=errors (one-line frames too close after a 4,096-pixel
+       tile row) and test=histogram (cases short_frames, commit_blanking,
+       commit_spacing and commit_corners at the rule's spacing), and a check
+       that bit 6 stays 0 in every other run
+     - passed. The one-line frames 55 idle edges apart set bit 6 first at
+       the tile row that starts too early. The cases at the rule's spacing
+       leave it 0 and match the model (runs/rtl-faults.rst)
    * - R22
      - Histogram RAMs keep their contents through resets and BIST. A frame
        after a datapath reset in mid-frame, or after BIST, would add to old

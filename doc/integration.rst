@@ -455,7 +455,10 @@ clocks and 1.2 ns on ``spi_sclk``, and hold uncertainty is 50 ps on every clock.
 Keep ``pix_in_clk`` running after each frame for two line times plus 44 core
 cycles, because ``pix_out_clk`` is a copy of it and the last two lines leave in
 that time. *Langresse-STC specification*, section Sizes and margins, gives how
-the line time is counted and what happens when the clock stops earlier.
+the line time is counted and what happens when the clock stops earlier. Send
+the next frame start only after the vertical blanking that section Tile-state
+RAMs of the specification gives, or the tile commit is cut and IRQ_STATUS bit
+6 is set.
 
 The core clock tree is measured from the pin of the ``clk`` pad cell.
 

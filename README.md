@@ -94,13 +94,16 @@ check standing in:
 ## RTL freeze
 
 The RTL is frozen at commit 36f9120. Later RTL changes need a reason from a
-report, a review or a failing test. Three have been made since:
+report, a review or a failing test. Six have been made since:
 
 | commit | change | reason |
 |---|---|---|
 | 4ebdc5d | IRQ_STATUS bit 6 (tile commit late) and a histogram assertion | review findings R21 and R19 (doc/design_review.rst) |
 | 522b1d8 | the BIST collars compare the register at the macro pins, a cycle after the read | signoff-1: setup -0.907 ns on 83 collar registers and 20 SRAM outputs over 64 fF |
 | ae47ce5 | the clock muxes select clk only while test_mode and scan_en are high, so scan capture runs each domain on its own clock | signoff-3: capture setup -3.65 ns and hold -3.92 ns with every flop on clk |
+| ffbbf01 | the histogram scan keeps each tile column's paper white in a register table and never waits for a commit, and the commit writes the tiles beyond the line first | bench cases commit_blanking, commit_spacing and commit_corners (test=histogram) fail on d63c6b4: IRQ_STATUS bit 6 set with every tile row at the specification's spacing, and a later 4,096-pixel frame wrong (runs/rtl-faults.rst) |
+| 0dc0c0c | the code parser paces padding, a line released whole and the input FIFO's backlog by the output FIFO's almost-full flag, as it paced the flush | bench case padding (test=flush) fails on d63c6b4: 139, 67 and 5 output words lost, FIFO_ERRORS 0xd300 (runs/rtl-faults.rst) |
+| 95e0066, 7a01f44 | the datapath reset reaches the pixel output side through a catch flop and a synchronizer on pix_out_clk, so the output launch registers see it only at a pix_out_clk edge | proof tests/formal/launch_inputs.sby fails on d63c6b4: the launch data changes between pix_out_clk edges when the datapath reset asserts (runs/rtl-faults.rst) |
 
 The outline frozen at RTL freeze is built by `flow/floorplan.tcl` and held by
 `scripts/check_floorplan.tcl`: a 3:2 core of 1900.80 um by 2850.12 um (3,960
