@@ -1,17 +1,5 @@
 // DDR output order
 
-// Behaviour of the kit's two-input mux, for the proof only
-module sg13g2_mux2_1 (
-  output X,
-  input  A0,
-  input  A1,
-  input  S
-);
-
-assign X = S ? A1 : A0;
-
-endmodule
-
 module ddr_out_order (
   input clock,
   input reset_n,
