@@ -193,6 +193,23 @@ runs, and only the run that catches mutants 5 and 14 differs.
      - 1,957 s
      - 1,820 s
 
+Survivors on the mended tile commit
+===================================
+
+Run so-ci (sign-off's lock, design, bench, mutants and coverage on commit
+663b827, after the tile commit, padding and output-cut mends of
+runs/rtl-faults.rst) caught 26 of 30 and 16 of 20 again, with the same eight
+survivors at shifted lines (histogram.v:269, tile_state.v:465, 514 and 401).
+Bench 17 of 17 and coverage pass.
+
+The argument for survivor 7 changes with the scan. The scans no longer wait
+for the tile states, but each commit write of a tile in use still needs the
+finished column of both histograms, so neither scan's reads can end after the
+last commit write of both tile states. IRQ_STATUS bit 6 therefore still
+differs only if the back clear runs at a tile row start after the front clear
+and both commits have ended, as above. The sweeps and probe cases above were
+made on the earlier RTL and were not repeated on the mended one.
+
 Not run or not shown
 ====================
 
