@@ -38,6 +38,17 @@ VDD and 3.04 mV on VSS at 1.25 times, against 10.13 and 9.45 mV for release
 main therefore differs from release 1.1's, and its hand-off LEF's supply pins
 differ from the committed one until the release run commits new views.
 
+Main's RTL also differs from release 1.1's by three mends, each with a test
+that fails on the earlier RTL (runs/rtl-faults.rst and the RTL freeze table
+below). The histogram scan no longer waits for the tile commit, so the commit
+meets the spacing rule of the specification, section Tile-state RAMs. Padded
+lines and every other release that runs ahead of the input are paced by the
+output FIFO. The datapath reset reaches the output side through a catch flop
+and a synchronizer on `pix_out_clk`, so the output stops between words. On
+main, the bench passes 17 of 17 runs, coverage passes, and mutants catch 26
+of 30 and 16 of 20 (run so-ci, commit 663b827). The two proofs pass
+(`make proofs`). No layout of main's RTL has been through sign-off yet.
+
 Release 1.0 (commit 6a70443, run signoff-8) left 26 slew misses at slow:
 the 20 bond pads and 6 line-buffer RAM inputs. Release 1.1 adds the
 memory-input buffers of the touch-up round (run tu-7) and the last slew round
