@@ -417,174 +417,177 @@ MACRO langresse
     DIRECTION INPUT ;
     USE POWER ;
     PORT
-      LAYER TopMetal2 ;
-        RECT  377.66 3078.08 2283.46 3080.28 ;
-        RECT  377.66 3002.48 2283.46 3004.68 ;
-        RECT  377.66 2700.08 2283.46 2702.28 ;
-        RECT  377.66 2322.08 2283.46 2324.28 ;
-        RECT  377.66 1868.48 2283.46 1870.68 ;
-        RECT  377.66 1566.08 2283.46 1568.28 ;
-        RECT  377.66 1490.48 2283.46 1492.68 ;
-        RECT  377.66 1112.48 2283.46 1114.68 ;
-        RECT  377.66 1036.88 2283.46 1039.08 ;
-        RECT  377.66 961.28 2283.46 963.48 ;
-        RECT  377.66 734.48 2283.46 736.68 ;
-        RECT  377.66 658.88 2283.46 661.08 ;
-        RECT  377.66 583.28 2283.46 585.48 ;
-        RECT  370.66 2926.88 2290.46 2929.08 ;
-        RECT  370.66 2548.88 2290.46 2551.08 ;
-        RECT  370.66 2170.88 2290.46 2173.08 ;
-        RECT  370.66 1792.88 2290.46 1795.08 ;
-        RECT  370.66 1263.68 2290.46 1265.88 ;
-        RECT  370.66 885.68 2290.46 887.88 ;
-        RECT  370.66 507.68 2290.46 509.88 ;
-        RECT  363.66 3229.28 2297.46 3231.48 ;
-        RECT  363.66 3153.68 2297.46 3155.88 ;
-        RECT  363.66 2851.28 2297.46 2853.48 ;
-        RECT  363.66 2775.68 2297.46 2777.88 ;
-        RECT  363.66 2624.48 2297.46 2626.68 ;
-        RECT  363.66 2473.28 2297.46 2475.48 ;
-        RECT  363.66 2397.68 2297.46 2399.88 ;
-        RECT  363.66 2246.48 2297.46 2248.68 ;
-        RECT  363.66 2095.28 2297.46 2097.48 ;
-        RECT  363.66 2019.68 2297.46 2021.88 ;
-        RECT  363.66 1944.08 2297.46 1946.28 ;
-        RECT  363.66 1717.28 2297.46 1719.48 ;
-        RECT  363.66 1641.68 2297.46 1643.88 ;
-        RECT  363.66 1414.88 2297.46 1417.08 ;
-        RECT  363.66 1339.28 2297.46 1341.48 ;
-        RECT  363.66 1188.08 2297.46 1190.28 ;
-        RECT  363.66 810.08 2297.46 812.28 ;
-        RECT  363.66 432.08 2297.46 434.28 ;
       LAYER TopMetal1 ;
-        RECT  2265.04 365.28 2267.24 3248.4 ;
-        RECT  2189.44 365.28 2191.64 3248.4 ;
-        RECT  2113.84 365.28 2116.04 3248.4 ;
-        RECT  2038.24 365.28 2040.44 3248.4 ;
-        RECT  1962.64 365.28 1964.84 3248.4 ;
-        RECT  1887.04 365.28 1889.24 3248.4 ;
-        RECT  1811.44 365.28 1813.64 3248.4 ;
-        RECT  1735.84 365.28 1738.04 3248.4 ;
-        RECT  1660.24 365.28 1662.44 3248.4 ;
-        RECT  1584.64 365.28 1586.84 3248.4 ;
-        RECT  1509.04 365.28 1511.24 3248.4 ;
-        RECT  1433.44 365.28 1435.64 3248.4 ;
-        RECT  1357.84 365.28 1360.04 3248.4 ;
-        RECT  1282.24 365.28 1284.44 3248.4 ;
-        RECT  1206.64 365.28 1208.84 3248.4 ;
-        RECT  1131.04 365.28 1133.24 3248.4 ;
-        RECT  1055.44 365.28 1057.64 3248.4 ;
-        RECT  979.84 365.28 982.04 3248.4 ;
-        RECT  904.24 365.28 906.44 3248.4 ;
-        RECT  828.64 365.28 830.84 3248.4 ;
-        RECT  753.04 365.28 755.24 3248.4 ;
-        RECT  677.44 365.28 679.64 3248.4 ;
-        RECT  601.84 365.28 604.04 3248.4 ;
-        RECT  526.24 365.28 528.44 3248.4 ;
-        RECT  450.64 365.28 452.84 3248.4 ;
+        RECT  2198.84 332.28 2202.84 3281.4 ;
+        RECT  916.08 332.28 920.08 3281.4 ;
+        RECT  609.12 332.28 613.12 3281.4 ;
       LAYER TopMetal2 ;
-        RECT  463.33 280 476.66 363.28 ;
-        RECT  2292.46 1396.33 2381 1409.66 ;
-        RECT  2292.46 2158.33 2381 2171.66 ;
-        RECT  883.33 3250.4 896.66 3333 ;
-        RECT  1303.33 280 1316.66 363.28 ;
-        RECT  280 1396.33 368.66 1409.66 ;
-        RECT  280 2158.33 368.66 2171.66 ;
-        RECT  2292.46 1523.33 2381 1536.66 ;
-        RECT  1513.33 3250.4 1526.66 3333 ;
-        RECT  280 1523.33 368.66 1536.66 ;
-        RECT  2143.33 3250.4 2156.66 3333 ;
-        RECT  280 1777.33 368.66 1790.66 ;
-        RECT  280 380.33 368.66 393.66 ;
-        RECT  280 507.33 368.66 520.66 ;
-        RECT  280 2539.33 368.66 2552.66 ;
-        RECT  280 2666.33 368.66 2679.66 ;
-        RECT  280 2793.33 368.66 2806.66 ;
-        RECT  280 2920.33 368.66 2933.66 ;
-        RECT  280 3047.33 368.66 3060.66 ;
-        RECT  280 3174.33 368.66 3187.66 ;
-        RECT  280 634.33 368.66 647.66 ;
-        RECT  280 761.33 368.66 774.66 ;
-        RECT  280 888.33 368.66 901.66 ;
-        RECT  280 1015.33 368.66 1028.66 ;
-        RECT  280 1142.33 368.66 1155.66 ;
-        RECT  280 1269.33 368.66 1282.66 ;
-        RECT  280 2285.33 368.66 2298.66 ;
-        RECT  280 2412.33 368.66 2425.66 ;
-        RECT  280 2031.33 368.66 2044.66 ;
-        RECT  2292.46 1777.33 2381 1790.66 ;
-        RECT  2292.46 380.33 2381 393.66 ;
-        RECT  2292.46 507.33 2381 520.66 ;
-        RECT  2292.46 2539.33 2381 2552.66 ;
-        RECT  2292.46 2666.33 2381 2679.66 ;
-        RECT  2292.46 2793.33 2381 2806.66 ;
-        RECT  2292.46 2920.33 2381 2933.66 ;
-        RECT  2292.46 3047.33 2381 3060.66 ;
-        RECT  2292.46 3174.33 2381 3187.66 ;
-        RECT  2292.46 634.33 2381 647.66 ;
-        RECT  2292.46 761.33 2381 774.66 ;
-        RECT  2292.46 888.33 2381 901.66 ;
-        RECT  2292.46 1015.33 2381 1028.66 ;
-        RECT  2292.46 1142.33 2381 1155.66 ;
-        RECT  2292.46 1269.33 2381 1282.66 ;
-        RECT  2292.46 2285.33 2381 2298.66 ;
-        RECT  2292.46 2412.33 2381 2425.66 ;
-        RECT  2292.46 2031.33 2381 2044.66 ;
-        RECT  1093.33 280 1106.66 363.28 ;
-        RECT  2143.33 280 2156.66 363.28 ;
-        RECT  673.33 3250.4 686.66 3333 ;
-        RECT  1933.33 3250.4 1946.66 3333 ;
-        RECT  1723.33 3250.4 1736.66 3333 ;
-        RECT  463.33 3250.4 476.66 3333 ;
-        RECT  1513.33 280 1526.66 363.28 ;
-        RECT  2292.46 1650.33 2381 1663.66 ;
-        RECT  1303.33 3250.4 1316.66 3333 ;
-        RECT  883.33 280 896.66 363.28 ;
-        RECT  1933.33 280 1946.66 363.28 ;
-        RECT  280 1650.33 368.66 1663.66 ;
-        RECT  958.33 3250.4 966.66 3333 ;
-        RECT  1588.33 3250.4 1596.66 3333 ;
-        RECT  2218.33 3250.4 2226.66 3333 ;
-        RECT  748.33 3250.4 756.66 3333 ;
-        RECT  2008.33 3250.4 2016.66 3333 ;
-        RECT  1798.33 3250.4 1806.66 3333 ;
-        RECT  538.33 3250.4 546.66 3333 ;
-        RECT  1168.33 3250.4 1176.66 3333 ;
-        RECT  1378.33 3250.4 1386.66 3333 ;
-        RECT  588.33 3250.4 596.66 3333 ;
-        RECT  798.33 3250.4 806.66 3333 ;
-        RECT  1008.33 3250.4 1016.66 3333 ;
-        RECT  1218.33 3250.4 1226.66 3333 ;
-        RECT  1428.33 3250.4 1436.66 3333 ;
-        RECT  1638.33 3250.4 1646.66 3333 ;
-        RECT  1848.33 3250.4 1856.66 3333 ;
-        RECT  2058.33 3250.4 2066.66 3333 ;
-        RECT  2268.33 3250.4 2276.66 3333 ;
-        RECT  538.33 280 546.66 363.28 ;
-        RECT  1378.33 280 1386.66 363.28 ;
-        RECT  1168.33 280 1176.66 363.28 ;
-        RECT  2218.33 280 2226.66 363.28 ;
-        RECT  1588.33 280 1596.66 363.28 ;
-        RECT  748.33 280 756.66 363.28 ;
-        RECT  1798.33 280 1806.66 363.28 ;
-        RECT  958.33 280 966.66 363.28 ;
-        RECT  2008.33 280 2016.66 363.28 ;
-        RECT  588.33 280 596.66 363.28 ;
-        RECT  798.33 280 806.66 363.28 ;
-        RECT  1008.33 280 1016.66 363.28 ;
-        RECT  1218.33 280 1226.66 363.28 ;
-        RECT  1428.33 280 1436.66 363.28 ;
-        RECT  1638.33 280 1646.66 363.28 ;
-        RECT  1848.33 280 1856.66 363.28 ;
-        RECT  2058.33 280 2066.66 363.28 ;
-        RECT  2268.33 280 2276.66 363.28 ;
-        RECT  378.33 3250.4 386.66 3333 ;
-        RECT  378.33 280 386.66 363.28 ;
-        RECT  363.66 3243.4 2297.46 3248.4 ;
-        RECT  363.66 365.28 2297.46 370.28 ;
+        RECT  377.66 3149.78 2283.46 3159.78 ;
+        RECT  377.66 3074.18 2283.46 3084.18 ;
+        RECT  377.66 2998.58 2283.46 3008.58 ;
+        RECT  377.66 2696.18 2283.46 2706.18 ;
+        RECT  377.66 2620.58 2283.46 2630.58 ;
+        RECT  377.66 2318.18 2283.46 2328.18 ;
+        RECT  377.66 2242.58 2283.46 2252.58 ;
+        RECT  377.66 1864.58 2283.46 1874.58 ;
+        RECT  377.66 1713.38 2283.46 1723.38 ;
+        RECT  377.66 1562.18 2283.46 1572.18 ;
+        RECT  377.66 1486.58 2283.46 1496.58 ;
+        RECT  377.66 1410.98 2283.46 1420.98 ;
+        RECT  377.66 1335.38 2283.46 1345.38 ;
+        RECT  377.66 1184.18 2283.46 1194.18 ;
+        RECT  377.66 1108.58 2283.46 1118.58 ;
+        RECT  377.66 1032.98 2283.46 1042.98 ;
+        RECT  377.66 957.38 2283.46 967.38 ;
+        RECT  377.66 730.58 2283.46 740.58 ;
+        RECT  377.66 654.98 2283.46 664.98 ;
+        RECT  377.66 579.38 2283.46 589.38 ;
+        RECT  352.66 2922.98 2308.46 2932.98 ;
+        RECT  352.66 2544.98 2308.46 2554.98 ;
+        RECT  352.66 2166.98 2308.46 2176.98 ;
+        RECT  352.66 1788.98 2308.46 1798.98 ;
+        RECT  352.66 1637.78 2308.46 1647.78 ;
+        RECT  352.66 1259.78 2308.46 1269.78 ;
+        RECT  352.66 881.78 2308.46 891.78 ;
+        RECT  352.66 503.78 2308.46 513.78 ;
+        RECT  330.66 2847.38 2330.46 2857.38 ;
+        RECT  330.66 2771.78 2330.46 2781.78 ;
+        RECT  330.66 2469.38 2330.46 2479.38 ;
+        RECT  330.66 2393.78 2330.46 2403.78 ;
+        RECT  330.66 2091.38 2330.46 2101.38 ;
+        RECT  330.66 2015.78 2330.46 2025.78 ;
+        RECT  330.66 1940.18 2330.46 1950.18 ;
+        RECT  330.66 806.18 2330.46 816.18 ;
+        RECT  330.66 428.18 2330.46 438.18 ;
       LAYER TopMetal1 ;
-        RECT  2292.46 365.28 2297.46 3248.4 ;
-        RECT  363.66 365.28 368.66 3248.4 ;
+        RECT  2257.24 332.28 2267.24 3281.4 ;
+        RECT  2181.64 332.28 2191.64 3281.4 ;
+        RECT  2106.04 332.28 2116.04 3281.4 ;
+        RECT  2030.44 332.28 2040.44 3281.4 ;
+        RECT  1954.84 332.28 1964.84 3281.4 ;
+        RECT  1879.24 332.28 1889.24 3281.4 ;
+        RECT  1803.64 332.28 1813.64 3281.4 ;
+        RECT  1728.04 332.28 1738.04 3281.4 ;
+        RECT  1652.44 332.28 1662.44 3281.4 ;
+        RECT  1576.84 332.28 1586.84 3281.4 ;
+        RECT  1501.24 332.28 1511.24 3281.4 ;
+        RECT  1425.64 332.28 1435.64 3281.4 ;
+        RECT  1350.04 332.28 1360.04 3281.4 ;
+        RECT  1274.44 332.28 1284.44 3281.4 ;
+        RECT  1198.84 332.28 1208.84 3281.4 ;
+        RECT  1123.24 332.28 1133.24 3281.4 ;
+        RECT  1047.64 332.28 1057.64 3281.4 ;
+        RECT  972.04 332.28 982.04 3281.4 ;
+        RECT  896.44 332.28 906.44 3281.4 ;
+        RECT  820.84 332.28 830.84 3281.4 ;
+        RECT  745.24 332.28 755.24 3281.4 ;
+        RECT  669.64 332.28 679.64 3281.4 ;
+        RECT  594.04 332.28 604.04 3281.4 ;
+        RECT  518.44 332.28 528.44 3281.4 ;
+        RECT  442.84 332.28 452.84 3281.4 ;
+      LAYER TopMetal2 ;
+        RECT  463.33 280 476.66 330.28 ;
+        RECT  2310.46 1396.33 2381 1409.66 ;
+        RECT  2310.46 2158.33 2381 2171.66 ;
+        RECT  883.33 3283.4 896.66 3333 ;
+        RECT  1303.33 280 1316.66 330.28 ;
+        RECT  280 1396.33 350.66 1409.66 ;
+        RECT  280 2158.33 350.66 2171.66 ;
+        RECT  2310.46 1523.33 2381 1536.66 ;
+        RECT  1513.33 3283.4 1526.66 3333 ;
+        RECT  280 1523.33 350.66 1536.66 ;
+        RECT  2143.33 3283.4 2156.66 3333 ;
+        RECT  280 1777.33 350.66 1790.66 ;
+        RECT  280 380.33 350.66 393.66 ;
+        RECT  280 507.33 350.66 520.66 ;
+        RECT  280 2539.33 350.66 2552.66 ;
+        RECT  280 2666.33 350.66 2679.66 ;
+        RECT  280 2793.33 350.66 2806.66 ;
+        RECT  280 2920.33 350.66 2933.66 ;
+        RECT  280 3047.33 350.66 3060.66 ;
+        RECT  280 3174.33 350.66 3187.66 ;
+        RECT  280 634.33 350.66 647.66 ;
+        RECT  280 761.33 350.66 774.66 ;
+        RECT  280 888.33 350.66 901.66 ;
+        RECT  280 1015.33 350.66 1028.66 ;
+        RECT  280 1142.33 350.66 1155.66 ;
+        RECT  280 1269.33 350.66 1282.66 ;
+        RECT  280 2285.33 350.66 2298.66 ;
+        RECT  280 2412.33 350.66 2425.66 ;
+        RECT  280 2031.33 350.66 2044.66 ;
+        RECT  2310.46 1777.33 2381 1790.66 ;
+        RECT  2310.46 380.33 2381 393.66 ;
+        RECT  2310.46 507.33 2381 520.66 ;
+        RECT  2310.46 2539.33 2381 2552.66 ;
+        RECT  2310.46 2666.33 2381 2679.66 ;
+        RECT  2310.46 2793.33 2381 2806.66 ;
+        RECT  2310.46 2920.33 2381 2933.66 ;
+        RECT  2310.46 3047.33 2381 3060.66 ;
+        RECT  2310.46 3174.33 2381 3187.66 ;
+        RECT  2310.46 634.33 2381 647.66 ;
+        RECT  2310.46 761.33 2381 774.66 ;
+        RECT  2310.46 888.33 2381 901.66 ;
+        RECT  2310.46 1015.33 2381 1028.66 ;
+        RECT  2310.46 1142.33 2381 1155.66 ;
+        RECT  2310.46 1269.33 2381 1282.66 ;
+        RECT  2310.46 2285.33 2381 2298.66 ;
+        RECT  2310.46 2412.33 2381 2425.66 ;
+        RECT  2310.46 2031.33 2381 2044.66 ;
+        RECT  1093.33 280 1106.66 330.28 ;
+        RECT  2143.33 280 2156.66 330.28 ;
+        RECT  673.33 3283.4 686.66 3333 ;
+        RECT  1933.33 3283.4 1946.66 3333 ;
+        RECT  1723.33 3283.4 1736.66 3333 ;
+        RECT  463.33 3283.4 476.66 3333 ;
+        RECT  1513.33 280 1526.66 330.28 ;
+        RECT  2310.46 1650.33 2381 1663.66 ;
+        RECT  1303.33 3283.4 1316.66 3333 ;
+        RECT  883.33 280 896.66 330.28 ;
+        RECT  1933.33 280 1946.66 330.28 ;
+        RECT  280 1650.33 350.66 1663.66 ;
+        RECT  958.33 3283.4 966.66 3333 ;
+        RECT  1588.33 3283.4 1596.66 3333 ;
+        RECT  2218.33 3283.4 2226.66 3333 ;
+        RECT  748.33 3283.4 756.66 3333 ;
+        RECT  2008.33 3283.4 2016.66 3333 ;
+        RECT  1798.33 3283.4 1806.66 3333 ;
+        RECT  538.33 3283.4 546.66 3333 ;
+        RECT  1168.33 3283.4 1176.66 3333 ;
+        RECT  1378.33 3283.4 1386.66 3333 ;
+        RECT  588.33 3283.4 596.66 3333 ;
+        RECT  798.33 3283.4 806.66 3333 ;
+        RECT  1008.33 3283.4 1016.66 3333 ;
+        RECT  1218.33 3283.4 1226.66 3333 ;
+        RECT  1428.33 3283.4 1436.66 3333 ;
+        RECT  1638.33 3283.4 1646.66 3333 ;
+        RECT  1848.33 3283.4 1856.66 3333 ;
+        RECT  2058.33 3283.4 2066.66 3333 ;
+        RECT  2268.33 3283.4 2276.66 3333 ;
+        RECT  538.33 280 546.66 330.28 ;
+        RECT  1378.33 280 1386.66 330.28 ;
+        RECT  1168.33 280 1176.66 330.28 ;
+        RECT  2218.33 280 2226.66 330.28 ;
+        RECT  1588.33 280 1596.66 330.28 ;
+        RECT  748.33 280 756.66 330.28 ;
+        RECT  1798.33 280 1806.66 330.28 ;
+        RECT  958.33 280 966.66 330.28 ;
+        RECT  2008.33 280 2016.66 330.28 ;
+        RECT  588.33 280 596.66 330.28 ;
+        RECT  798.33 280 806.66 330.28 ;
+        RECT  1008.33 280 1016.66 330.28 ;
+        RECT  1218.33 280 1226.66 330.28 ;
+        RECT  1428.33 280 1436.66 330.28 ;
+        RECT  1638.33 280 1646.66 330.28 ;
+        RECT  1848.33 280 1856.66 330.28 ;
+        RECT  2058.33 280 2066.66 330.28 ;
+        RECT  2268.33 280 2276.66 330.28 ;
+        RECT  378.33 3283.4 386.66 3333 ;
+        RECT  378.33 280 386.66 330.28 ;
+        RECT  330.66 3261.4 2330.46 3281.4 ;
+        RECT  330.66 332.28 2330.46 352.28 ;
+      LAYER TopMetal1 ;
+        RECT  2310.46 332.28 2330.46 3281.4 ;
+        RECT  330.66 332.28 350.66 3281.4 ;
       LAYER TopMetal2 ;
         RECT  70 1896 140 1966 ;
     END
@@ -609,83 +612,88 @@ MACRO langresse
     DIRECTION INPUT ;
     USE GROUND ;
     PORT
-      LAYER TopMetal2 ;
-        RECT  377.66 2889.08 2283.46 2891.28 ;
-        RECT  377.66 2737.88 2283.46 2740.08 ;
-        RECT  377.66 2511.08 2283.46 2513.28 ;
-        RECT  377.66 2435.48 2283.46 2437.68 ;
-        RECT  377.66 2359.88 2283.46 2362.08 ;
-        RECT  377.66 2133.08 2283.46 2135.28 ;
-        RECT  377.66 2057.48 2283.46 2059.68 ;
-        RECT  377.66 1981.88 2283.46 1984.08 ;
-        RECT  377.66 1906.28 2283.46 1908.48 ;
-        RECT  377.66 1679.48 2283.46 1681.68 ;
-        RECT  377.66 1603.88 2283.46 1606.08 ;
-        RECT  377.66 1301.48 2283.46 1303.68 ;
-        RECT  377.66 1225.88 2283.46 1228.08 ;
-        RECT  377.66 923.48 2283.46 925.68 ;
-        RECT  377.66 545.48 2283.46 547.68 ;
-        RECT  370.66 3191.48 2290.46 3193.68 ;
-        RECT  370.66 2662.28 2290.46 2664.48 ;
-        RECT  370.66 2284.28 2290.46 2286.48 ;
-        RECT  370.66 1528.28 2290.46 1530.48 ;
-        RECT  370.66 1150.28 2290.46 1152.48 ;
-        RECT  370.66 772.28 2290.46 774.48 ;
-        RECT  370.66 394.28 2290.46 396.48 ;
-        RECT  363.66 3115.88 2297.46 3118.08 ;
-        RECT  363.66 3040.28 2297.46 3042.48 ;
-        RECT  363.66 2964.68 2297.46 2966.88 ;
-        RECT  363.66 2813.48 2297.46 2815.68 ;
-        RECT  363.66 2586.68 2297.46 2588.88 ;
-        RECT  363.66 2208.68 2297.46 2210.88 ;
-        RECT  363.66 1830.68 2297.46 1832.88 ;
-        RECT  363.66 1755.08 2297.46 1757.28 ;
-        RECT  363.66 1452.68 2297.46 1454.88 ;
-        RECT  363.66 1377.08 2297.46 1379.28 ;
-        RECT  363.66 1074.68 2297.46 1076.88 ;
-        RECT  363.66 999.08 2297.46 1001.28 ;
-        RECT  363.66 847.88 2297.46 850.08 ;
-        RECT  363.66 696.68 2297.46 698.88 ;
-        RECT  363.66 621.08 2297.46 623.28 ;
-        RECT  363.66 469.88 2297.46 472.08 ;
       LAYER TopMetal1 ;
-        RECT  2227.24 365.28 2229.44 3248.4 ;
-        RECT  2151.64 365.28 2153.84 3248.4 ;
-        RECT  2076.04 365.28 2078.24 3248.4 ;
-        RECT  2000.44 365.28 2002.64 3248.4 ;
-        RECT  1924.84 365.28 1927.04 3248.4 ;
-        RECT  1849.24 365.28 1851.44 3248.4 ;
-        RECT  1773.64 365.28 1775.84 3248.4 ;
-        RECT  1698.04 365.28 1700.24 3248.4 ;
-        RECT  1622.44 365.28 1624.64 3248.4 ;
-        RECT  1546.84 365.28 1549.04 3248.4 ;
-        RECT  1471.24 365.28 1473.44 3248.4 ;
-        RECT  1395.64 365.28 1397.84 3248.4 ;
-        RECT  1320.04 365.28 1322.24 3248.4 ;
-        RECT  1244.44 365.28 1246.64 3248.4 ;
-        RECT  1168.84 365.28 1171.04 3248.4 ;
-        RECT  1093.24 365.28 1095.44 3248.4 ;
-        RECT  1017.64 365.28 1019.84 3248.4 ;
-        RECT  942.04 365.28 944.24 3248.4 ;
-        RECT  866.44 365.28 868.64 3248.4 ;
-        RECT  790.84 365.28 793.04 3248.4 ;
-        RECT  715.24 365.28 717.44 3248.4 ;
-        RECT  639.64 365.28 641.84 3248.4 ;
-        RECT  564.04 365.28 566.24 3248.4 ;
-        RECT  488.44 365.28 490.64 3248.4 ;
-        RECT  412.84 365.28 415.04 3248.4 ;
+        RECT  2207.84 332.28 2211.84 3281.4 ;
+        RECT  1743.04 332.28 1747.04 3281.4 ;
+        RECT  925.08 332.28 929.08 3281.4 ;
+        RECT  618.12 332.28 622.12 3281.4 ;
       LAYER TopMetal2 ;
-        RECT  489.99 300 503.32 363.28 ;
+        RECT  377.66 3187.58 2283.46 3197.58 ;
+        RECT  377.66 3111.98 2283.46 3121.98 ;
+        RECT  377.66 2960.78 2283.46 2970.78 ;
+        RECT  377.66 2885.18 2283.46 2895.18 ;
+        RECT  377.66 2809.58 2283.46 2819.58 ;
+        RECT  377.66 2733.98 2283.46 2743.98 ;
+        RECT  377.66 2582.78 2283.46 2592.78 ;
+        RECT  377.66 2507.18 2283.46 2517.18 ;
+        RECT  377.66 2431.58 2283.46 2441.58 ;
+        RECT  377.66 2355.98 2283.46 2365.98 ;
+        RECT  377.66 2129.18 2283.46 2139.18 ;
+        RECT  377.66 2053.58 2283.46 2063.58 ;
+        RECT  377.66 1977.98 2283.46 1987.98 ;
+        RECT  377.66 1902.38 2283.46 1912.38 ;
+        RECT  377.66 1751.18 2283.46 1761.18 ;
+        RECT  377.66 1675.58 2283.46 1685.58 ;
+        RECT  377.66 1599.98 2283.46 1609.98 ;
+        RECT  377.66 1373.18 2283.46 1383.18 ;
+        RECT  377.66 1297.58 2283.46 1307.58 ;
+        RECT  377.66 1221.98 2283.46 1231.98 ;
+        RECT  377.66 919.58 2283.46 929.58 ;
+        RECT  377.66 843.98 2283.46 853.98 ;
+        RECT  377.66 541.58 2283.46 551.58 ;
+        RECT  377.66 465.98 2283.46 475.98 ;
+        RECT  352.66 3036.38 2308.46 3046.38 ;
+        RECT  352.66 2658.38 2308.46 2668.38 ;
+        RECT  352.66 2280.38 2308.46 2290.38 ;
+        RECT  352.66 1524.38 2308.46 1534.38 ;
+        RECT  352.66 1146.38 2308.46 1156.38 ;
+        RECT  352.66 768.38 2308.46 778.38 ;
+        RECT  352.66 390.38 2308.46 400.38 ;
+        RECT  330.66 2204.78 2330.46 2214.78 ;
+        RECT  330.66 1826.78 2330.46 1836.78 ;
+        RECT  330.66 1448.78 2330.46 1458.78 ;
+        RECT  330.66 1070.78 2330.46 1080.78 ;
+        RECT  330.66 995.18 2330.46 1005.18 ;
+        RECT  330.66 692.78 2330.46 702.78 ;
+        RECT  330.66 617.18 2330.46 627.18 ;
+      LAYER TopMetal1 ;
+        RECT  2219.44 332.28 2229.44 3281.4 ;
+        RECT  2143.84 332.28 2153.84 3281.4 ;
+        RECT  2068.24 332.28 2078.24 3281.4 ;
+        RECT  1992.64 332.28 2002.64 3281.4 ;
+        RECT  1917.04 332.28 1927.04 3281.4 ;
+        RECT  1841.44 332.28 1851.44 3281.4 ;
+        RECT  1765.84 332.28 1775.84 3281.4 ;
+        RECT  1690.24 332.28 1700.24 3281.4 ;
+        RECT  1614.64 332.28 1624.64 3281.4 ;
+        RECT  1539.04 332.28 1549.04 3281.4 ;
+        RECT  1463.44 332.28 1473.44 3281.4 ;
+        RECT  1387.84 332.28 1397.84 3281.4 ;
+        RECT  1312.24 332.28 1322.24 3281.4 ;
+        RECT  1236.64 332.28 1246.64 3281.4 ;
+        RECT  1161.04 332.28 1171.04 3281.4 ;
+        RECT  1085.44 332.28 1095.44 3281.4 ;
+        RECT  1009.84 332.28 1019.84 3281.4 ;
+        RECT  934.24 332.28 944.24 3281.4 ;
+        RECT  858.64 332.28 868.64 3281.4 ;
+        RECT  783.04 332.28 793.04 3281.4 ;
+        RECT  707.44 332.28 717.44 3281.4 ;
+        RECT  631.84 332.28 641.84 3281.4 ;
+        RECT  556.24 332.28 566.24 3281.4 ;
+        RECT  480.64 332.28 490.64 3281.4 ;
+        RECT  405.04 332.28 415.04 3281.4 ;
+      LAYER TopMetal2 ;
+        RECT  489.99 300 503.32 330.28 ;
         RECT  2285.46 1422.99 2361 1436.32 ;
         RECT  2285.46 2184.99 2361 2198.32 ;
-        RECT  909.99 3250.4 923.32 3313 ;
-        RECT  1329.99 300 1343.32 363.28 ;
+        RECT  909.99 3283.4 923.32 3313 ;
+        RECT  1329.99 300 1343.32 330.28 ;
         RECT  300 1422.99 375.66 1436.32 ;
         RECT  300 2184.99 375.66 2198.32 ;
         RECT  2285.46 1549.99 2361 1563.32 ;
-        RECT  1539.99 3250.4 1553.32 3313 ;
+        RECT  1539.99 3283.4 1553.32 3313 ;
         RECT  300 1549.99 375.66 1563.32 ;
-        RECT  2169.99 3250.4 2183.32 3313 ;
+        RECT  2169.99 3283.4 2183.32 3313 ;
         RECT  300 1803.99 375.66 1817.32 ;
         RECT  300 406.99 375.66 420.32 ;
         RECT  300 533.99 375.66 547.32 ;
@@ -722,49 +730,50 @@ MACRO langresse
         RECT  2285.46 2311.99 2361 2325.32 ;
         RECT  2285.46 2438.99 2361 2452.32 ;
         RECT  2285.46 2057.99 2361 2071.32 ;
-        RECT  1119.99 300 1133.32 363.28 ;
-        RECT  2169.99 300 2183.32 363.28 ;
-        RECT  699.99 3250.4 713.32 3313 ;
-        RECT  1959.99 3250.4 1973.32 3313 ;
-        RECT  1749.99 3250.4 1763.32 3313 ;
-        RECT  489.99 3250.4 503.32 3313 ;
-        RECT  1539.99 300 1553.32 363.28 ;
+        RECT  1119.99 300 1133.32 330.28 ;
+        RECT  2169.99 300 2183.32 330.28 ;
+        RECT  699.99 3283.4 713.32 3313 ;
+        RECT  1959.99 3283.4 1973.32 3313 ;
+        RECT  1749.99 3283.4 1763.32 3313 ;
+        RECT  489.99 3283.4 503.32 3313 ;
+        RECT  1539.99 300 1553.32 330.28 ;
         RECT  2285.46 1911 2361 1931 ;
-        RECT  1100 3250.4 1120 3313 ;
-        RECT  680 300 700 363.28 ;
-        RECT  1730 300 1750 363.28 ;
+        RECT  1100 3283.4 1120 3313 ;
+        RECT  680 300 700 330.28 ;
+        RECT  1730 300 1750 330.28 ;
         RECT  300 1911 375.66 1931 ;
         RECT  2285.46 1676.99 2361 1690.32 ;
-        RECT  1329.99 3250.4 1343.32 3313 ;
-        RECT  909.99 300 923.32 363.28 ;
-        RECT  1959.99 300 1973.32 363.28 ;
+        RECT  1329.99 3283.4 1343.32 3313 ;
+        RECT  909.99 300 923.32 330.28 ;
+        RECT  1959.99 300 1973.32 330.28 ;
         RECT  300 1676.99 375.66 1690.32 ;
-        RECT  974.99 3250.4 983.32 3313 ;
-        RECT  1604.99 3250.4 1613.32 3313 ;
-        RECT  2234.99 3250.4 2243.32 3313 ;
-        RECT  764.99 3250.4 773.32 3313 ;
-        RECT  2024.99 3250.4 2033.32 3313 ;
-        RECT  1814.99 3250.4 1823.32 3313 ;
-        RECT  554.99 3250.4 563.32 3313 ;
-        RECT  1184.99 3250.4 1193.32 3313 ;
-        RECT  1394.99 3250.4 1403.32 3313 ;
-        RECT  429.99 3250.4 433.32 3313 ;
-        RECT  604.99 3250.4 613.32 3313 ;
-        RECT  639.99 3250.4 643.32 3313 ;
-        RECT  814.99 3250.4 823.32 3313 ;
-        RECT  849.99 3250.4 853.32 3313 ;
-        RECT  1024.99 3250.4 1033.32 3313 ;
-        RECT  1059.99 3250.4 1063.32 3313 ;
-        RECT  1234.99 3250.4 1243.32 3313 ;
-        RECT  1269.99 3250.4 1273.32 3313 ;
-        RECT  1444.99 3250.4 1453.32 3313 ;
-        RECT  1479.99 3250.4 1483.32 3313 ;
-        RECT  1654.99 3250.4 1663.32 3313 ;
-        RECT  1689.99 3250.4 1693.32 3313 ;
-        RECT  1864.99 3250.4 1873.32 3313 ;
-        RECT  1899.99 3250.4 1903.32 3313 ;
-        RECT  2074.99 3250.4 2083.32 3313 ;
-        RECT  2109.99 3250.4 2113.32 3313 ;
+        RECT  974.99 3283.4 983.32 3313 ;
+        RECT  1604.99 3283.4 1613.32 3313 ;
+        RECT  2234.99 3283.4 2243.32 3313 ;
+        RECT  764.99 3283.4 773.32 3313 ;
+        RECT  2024.99 3283.4 2033.32 3313 ;
+        RECT  1814.99 3283.4 1823.32 3313 ;
+        RECT  554.99 3283.4 563.32 3313 ;
+        RECT  1184.99 3283.4 1193.32 3313 ;
+        RECT  1394.99 3283.4 1403.32 3313 ;
+        RECT  429.99 3283.4 433.32 3313 ;
+        RECT  604.99 3283.4 613.32 3313 ;
+        RECT  639.99 3283.4 643.32 3313 ;
+        RECT  814.99 3283.4 823.32 3313 ;
+        RECT  849.99 3283.4 853.32 3313 ;
+        RECT  1024.99 3283.4 1033.32 3313 ;
+        RECT  1059.99 3283.4 1063.32 3313 ;
+        RECT  1234.99 3283.4 1243.32 3313 ;
+        RECT  1269.99 3283.4 1273.32 3313 ;
+        RECT  1444.99 3283.4 1453.32 3313 ;
+        RECT  1479.99 3283.4 1483.32 3313 ;
+        RECT  1654.99 3283.4 1663.32 3313 ;
+        RECT  1689.99 3283.4 1693.32 3313 ;
+        RECT  1864.99 3283.4 1873.32 3313 ;
+        RECT  1899.99 3283.4 1903.32 3313 ;
+        RECT  2074.99 3283.4 2083.32 3313 ;
+        RECT  2109.99 3283.4 2113.32 3313 ;
+        RECT  2284.99 3283.4 2293.32 3313 ;
         RECT  2285.46 1472.99 2361 1476.32 ;
         RECT  2285.46 2234.99 2361 2238.32 ;
         RECT  2285.46 1599.99 2361 1603.32 ;
@@ -809,32 +818,33 @@ MACRO langresse
         RECT  2285.46 2889.99 2361 2893.32 ;
         RECT  2285.46 3016.99 2361 3020.32 ;
         RECT  2285.46 3143.99 2361 3147.32 ;
-        RECT  554.99 300 563.32 363.28 ;
-        RECT  1394.99 300 1403.32 363.28 ;
-        RECT  1184.99 300 1193.32 363.28 ;
-        RECT  2234.99 300 2243.32 363.28 ;
-        RECT  1604.99 300 1613.32 363.28 ;
-        RECT  764.99 300 773.32 363.28 ;
-        RECT  1814.99 300 1823.32 363.28 ;
-        RECT  974.99 300 983.32 363.28 ;
-        RECT  2024.99 300 2033.32 363.28 ;
-        RECT  429.99 300 433.32 363.28 ;
-        RECT  604.99 300 613.32 363.28 ;
-        RECT  639.99 300 643.32 363.28 ;
-        RECT  814.99 300 823.32 363.28 ;
-        RECT  849.99 300 853.32 363.28 ;
-        RECT  1024.99 300 1033.32 363.28 ;
-        RECT  1059.99 300 1063.32 363.28 ;
-        RECT  1234.99 300 1243.32 363.28 ;
-        RECT  1269.99 300 1273.32 363.28 ;
-        RECT  1444.99 300 1453.32 363.28 ;
-        RECT  1479.99 300 1483.32 363.28 ;
-        RECT  1654.99 300 1663.32 363.28 ;
-        RECT  1689.99 300 1693.32 363.28 ;
-        RECT  1864.99 300 1873.32 363.28 ;
-        RECT  1899.99 300 1903.32 363.28 ;
-        RECT  2074.99 300 2083.32 363.28 ;
-        RECT  2109.99 300 2113.32 363.28 ;
+        RECT  554.99 300 563.32 330.28 ;
+        RECT  1394.99 300 1403.32 330.28 ;
+        RECT  1184.99 300 1193.32 330.28 ;
+        RECT  2234.99 300 2243.32 330.28 ;
+        RECT  1604.99 300 1613.32 330.28 ;
+        RECT  764.99 300 773.32 330.28 ;
+        RECT  1814.99 300 1823.32 330.28 ;
+        RECT  974.99 300 983.32 330.28 ;
+        RECT  2024.99 300 2033.32 330.28 ;
+        RECT  429.99 300 433.32 330.28 ;
+        RECT  604.99 300 613.32 330.28 ;
+        RECT  639.99 300 643.32 330.28 ;
+        RECT  814.99 300 823.32 330.28 ;
+        RECT  849.99 300 853.32 330.28 ;
+        RECT  1024.99 300 1033.32 330.28 ;
+        RECT  1059.99 300 1063.32 330.28 ;
+        RECT  1234.99 300 1243.32 330.28 ;
+        RECT  1269.99 300 1273.32 330.28 ;
+        RECT  1444.99 300 1453.32 330.28 ;
+        RECT  1479.99 300 1483.32 330.28 ;
+        RECT  1654.99 300 1663.32 330.28 ;
+        RECT  1689.99 300 1693.32 330.28 ;
+        RECT  1864.99 300 1873.32 330.28 ;
+        RECT  1899.99 300 1903.32 330.28 ;
+        RECT  2074.99 300 2083.32 330.28 ;
+        RECT  2109.99 300 2113.32 330.28 ;
+        RECT  2284.99 300 2293.32 330.28 ;
         RECT  300 1472.99 375.66 1476.32 ;
         RECT  300 2234.99 375.66 2238.32 ;
         RECT  300 1599.99 375.66 1603.32 ;
@@ -879,13 +889,13 @@ MACRO langresse
         RECT  300 2889.99 375.66 2893.32 ;
         RECT  300 3016.99 375.66 3020.32 ;
         RECT  300 3143.99 375.66 3147.32 ;
-        RECT  394.99 3250.4 403.32 3313 ;
-        RECT  394.99 300 403.32 363.28 ;
-        RECT  370.66 3236.4 2290.46 3241.4 ;
-        RECT  370.66 372.28 2290.46 377.28 ;
+        RECT  394.99 3283.4 403.32 3313 ;
+        RECT  394.99 300 403.32 330.28 ;
+        RECT  355.66 3236.4 2305.46 3256.4 ;
+        RECT  355.66 357.28 2305.46 377.28 ;
       LAYER TopMetal1 ;
-        RECT  2285.46 372.28 2290.46 3241.4 ;
-        RECT  370.66 372.28 375.66 3241.4 ;
+        RECT  2285.46 357.28 2305.46 3256.4 ;
+        RECT  355.66 357.28 375.66 3256.4 ;
       LAYER TopMetal2 ;
         RECT  70 1642 140 1712 ;
     END

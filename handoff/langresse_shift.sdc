@@ -93,6 +93,7 @@ set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay [get_ports {sp
 set_output_delay 10.0000 -clock [get_clocks {clk}] -max -add_delay [get_ports {spi_miso}]
 set_false_path\
     -to [list [get_pins {u_core.u_clock_reset.datapath_hold$_DFF_PN1_/D}]\
+           [get_pins {u_core.u_clock_reset.pix_out_reset_catch_n$_DFF_PN0_/D}]\
            [get_pins {u_core.u_clock_reset.u_core_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_core.u_clock_reset.u_core_sync.q$_DFF_PN0_/D}]\
            [get_pins {u_core.u_clock_reset.u_pix_in_sync.first_stage$_DFF_PN0_/D}]\
@@ -101,6 +102,7 @@ set_false_path\
            [get_pins {u_core.u_clock_reset.u_pix_out_launch_sync.q$_DFF_PN0_/D}]\
            [get_pins {u_core.u_clock_reset.u_pix_out_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_core.u_clock_reset.u_pix_out_sync.q$_DFF_PN0_/D}]\
+           [get_pins {u_core.u_code_parser/backlog_q$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_code_parser/code_error$_DFF_PN0_/D}]\
            [get_pins {u_core.u_code_parser/code_state_q[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_code_parser/code_state_q[1]$_DFFE_PN0P_/D}]\
@@ -809,6 +811,7 @@ set_false_path\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy1/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy10/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy11/GATE}]\
+           [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy12/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_minimum/u_tree_gate.u_cell_copy4/GATE}]\
@@ -846,6 +849,8 @@ set_false_path\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy30/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy31/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy32/GATE}]\
+           [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy33/GATE}]\
+           [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy34/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_correlator/row_g[0].u_row_gate.u_cell_copy6/GATE}]\
@@ -1156,6 +1161,7 @@ set_false_path\
            [get_pins {u_core.u_correlator/row_g[1].u_minimum/u_tree_gate.u_cell_copy10/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_minimum/u_tree_gate.u_cell_copy11/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_minimum/u_tree_gate.u_cell_copy12/GATE}]\
+           [get_pins {u_core.u_correlator/row_g[1].u_minimum/u_tree_gate.u_cell_copy13/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_minimum/u_tree_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_minimum/u_tree_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_minimum/u_tree_gate.u_cell_copy4/GATE}]\
@@ -1193,7 +1199,6 @@ set_false_path\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy30/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy31/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy32/GATE}]\
-           [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy33/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_correlator/row_g[1].u_row_gate.u_cell_copy6/GATE}]\
@@ -1503,6 +1508,7 @@ set_false_path\
            [get_pins {u_core.u_correlator/row_g[2].u_minimum/u_tree_gate.u_cell_copy1/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_minimum/u_tree_gate.u_cell_copy10/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_minimum/u_tree_gate.u_cell_copy11/GATE}]\
+           [get_pins {u_core.u_correlator/row_g[2].u_minimum/u_tree_gate.u_cell_copy12/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_minimum/u_tree_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_minimum/u_tree_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_minimum/u_tree_gate.u_cell_copy4/GATE}]\
@@ -1541,6 +1547,7 @@ set_false_path\
            [get_pins {u_core.u_correlator/row_g[2].u_row_gate.u_cell_copy31/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_row_gate.u_cell_copy32/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_row_gate.u_cell_copy33/GATE}]\
+           [get_pins {u_core.u_correlator/row_g[2].u_row_gate.u_cell_copy34/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_row_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_row_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_correlator/row_g[2].u_row_gate.u_cell_copy6/GATE}]\
@@ -1824,18 +1831,7 @@ set_false_path\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy40/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy41/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy42/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy43/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy44/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy45/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy46/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy47/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy48/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy49/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy50/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy51/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy52/GATE}]\
-           [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy53/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy7/GATE}]\
            [get_pins {u_core.u_correlator/u_window_gate.u_cell_copy8/GATE}]\
@@ -2120,19 +2116,140 @@ set_false_path\
            [get_pins {u_core.u_histogram_back/update_parity$_DFF_PN0_/D}]\
            [get_pins {u_core.u_histogram_back/update_scan$_DFF_PN0_/D}]\
            [get_pins {u_core.u_histogram_back/update_valid$_DFF_PN0_/D}]\
-           [get_pins {u_core.u_histogram_back/white_other_valid$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_own_valid$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_parity$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_tile[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_tile[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_tile[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_tile[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_tile[4]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_value[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_value[4]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_value[5]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_value[6]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_back/white_value[7]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[0][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[0][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[0][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[0][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[10][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[10][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[10][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[10][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[11][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[11][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[11][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[11][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[12][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[12][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[12][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[12][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[13][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[13][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[13][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[13][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[14][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[14][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[14][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[14][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[15][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[15][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[15][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[15][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[16][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[16][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[16][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[16][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[17][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[17][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[17][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[17][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[18][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[18][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[18][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[18][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[19][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[19][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[19][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[19][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[1][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[1][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[1][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[1][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[20][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[20][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[20][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[20][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[21][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[21][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[21][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[21][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[22][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[22][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[22][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[22][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[23][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[23][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[23][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[23][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[24][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[24][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[24][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[24][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[25][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[25][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[25][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[25][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[26][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[26][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[26][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[26][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[27][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[27][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[27][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[27][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[28][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[28][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[28][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[28][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[29][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[29][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[29][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[29][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[2][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[2][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[2][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[2][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[30][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[30][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[30][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[30][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[31][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[31][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[31][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[31][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[3][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[3][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[3][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[3][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[4][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[4][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[4][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[4][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[5][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[5][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[5][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[5][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[6][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[6][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[6][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[6][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[7][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[7][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[7][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[7][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[8][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[8][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[8][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[8][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[9][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[9][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[9][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_bins[9][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_back/white_done[0]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_back/white_done[1]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_back/white_done[2]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_back/white_done[3]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_back/white_done[4]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_back/white_done[5]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_histogram_front/best_bin[0]$_DFF_PN0_/D}]\
            [get_pins {u_core.u_histogram_front/best_bin[1]$_DFF_PN0_/D}]\
            [get_pins {u_core.u_histogram_front/best_bin[2]$_DFF_PN0_/D}]\
@@ -2312,7 +2429,6 @@ set_false_path\
            [get_pins {u_core.u_histogram_front/u_argmax_gate.u_cell/GATE}]\
            [get_pins {u_core.u_histogram_front/u_argmax_gate.u_cell_copy1/GATE}]\
            [get_pins {u_core.u_histogram_front/u_argmax_gate.u_cell_copy2/GATE}]\
-           [get_pins {u_core.u_histogram_front/u_argmax_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_histogram_front/u_sram/port_b_captured[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_histogram_front/u_sram/port_b_captured[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_histogram_front/u_sram/port_b_captured[11]$_DFF_P_/D}]\
@@ -2400,19 +2516,140 @@ set_false_path\
            [get_pins {u_core.u_histogram_front/update_parity$_DFF_PN0_/D}]\
            [get_pins {u_core.u_histogram_front/update_scan$_DFF_PN0_/D}]\
            [get_pins {u_core.u_histogram_front/update_valid$_DFF_PN0_/D}]\
-           [get_pins {u_core.u_histogram_front/white_other_valid$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_own_valid$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_parity$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_tile[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_tile[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_tile[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_tile[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_tile[4]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_value[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_value[4]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_value[5]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_value[6]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_histogram_front/white_value[7]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[0][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[0][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[0][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[0][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[10][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[10][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[10][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[10][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[11][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[11][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[11][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[11][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[12][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[12][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[12][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[12][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[13][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[13][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[13][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[13][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[14][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[14][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[14][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[14][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[15][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[15][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[15][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[15][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[16][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[16][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[16][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[16][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[17][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[17][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[17][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[17][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[18][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[18][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[18][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[18][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[19][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[19][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[19][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[19][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[1][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[1][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[1][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[1][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[20][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[20][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[20][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[20][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[21][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[21][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[21][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[21][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[22][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[22][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[22][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[22][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[23][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[23][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[23][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[23][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[24][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[24][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[24][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[24][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[25][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[25][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[25][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[25][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[26][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[26][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[26][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[26][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[27][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[27][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[27][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[27][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[28][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[28][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[28][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[28][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[29][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[29][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[29][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[29][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[2][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[2][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[2][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[2][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[30][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[30][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[30][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[30][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[31][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[31][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[31][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[31][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[3][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[3][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[3][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[3][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[4][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[4][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[4][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[4][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[5][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[5][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[5][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[5][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[6][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[6][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[6][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[6][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[7][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[7][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[7][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[7][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[8][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[8][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[8][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[8][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[9][0]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[9][1]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[9][2]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_bins[9][3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_histogram_front/white_done[0]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_front/white_done[1]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_front/white_done[2]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_front/white_done[3]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_front/white_done[4]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_histogram_front/white_done[5]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_input_fifo/g_double.expected_tag[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_input_fifo/g_double.expected_tag[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_input_fifo/g_double.expected_tag[2]$_DFFE_PN0P_/D}]\
@@ -4118,7 +4355,6 @@ set_false_path\
            [get_pins {u_core.u_line_store_back/buffer_g[0].u_current_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[0].u_current_gate.u_cell_copy7/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[0].u_current_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_line_store_back/buffer_g[0].u_current_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[1].active_q$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_back/buffer_g[1].address_q[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_back/buffer_g[1].address_q[1]$_DFFE_PN0P_/D}]\
@@ -4284,6 +4520,7 @@ set_false_path\
            [get_pins {u_core.u_line_store_back/buffer_g[1].u_current_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[1].u_current_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[1].u_current_gate.u_cell_copy7/GATE}]\
+           [get_pins {u_core.u_line_store_back/buffer_g[1].u_current_gate.u_cell_copy8/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].active_q$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].address_q[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].address_q[1]$_DFFE_PN0P_/D}]\
@@ -4439,14 +4676,19 @@ set_false_path\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_capture_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_capture_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_capture_gate.u_cell_copy7/GATE}]\
+           [get_pins {u_core.u_line_store_back/buffer_g[2].u_capture_gate.u_cell_copy8/GATE}]\
+           [get_pins {u_core.u_line_store_back/buffer_g[2].u_capture_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy1/GATE}]\
+           [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy10/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy7/GATE}]\
+           [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy8/GATE}]\
+           [get_pins {u_core.u_line_store_back/buffer_g[2].u_current_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_line_store_back/buffer_g[3].active_q$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_back/buffer_g[3].address_q[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_back/buffer_g[3].address_q[1]$_DFFE_PN0P_/D}]\
@@ -4899,7 +5141,6 @@ set_false_path\
            [get_pins {u_core.u_line_store_back/own_next_q[8]$_DFF_P_/D}]\
            [get_pins {u_core.u_line_store_back/own_next_q[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_line_store_back/pack_g[0].u_lane_gate.u_cell/GATE}]\
-           [get_pins {u_core.u_line_store_back/pack_g[0].u_lane_gate.u_cell_copy1/GATE}]\
            [get_pins {u_core.u_line_store_back/pack_g[1].u_lane_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_back/pack_g[2].u_lane_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_back/pack_g[3].u_lane_gate.u_cell/GATE}]\
@@ -5182,6 +5423,7 @@ set_false_path\
            [get_pins {u_core.u_line_store_back/u_own_next_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_back/u_own_next_gate.u_cell_copy1/GATE}]\
            [get_pins {u_core.u_line_store_back/u_own_next_gate.u_cell_copy10/GATE}]\
+           [get_pins {u_core.u_line_store_back/u_own_next_gate.u_cell_copy11/GATE}]\
            [get_pins {u_core.u_line_store_back/u_own_next_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_line_store_back/u_own_next_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_line_store_back/u_own_next_gate.u_cell_copy4/GATE}]\
@@ -5429,6 +5671,7 @@ set_false_path\
            [get_pins {u_core.u_line_store_front/buffer_g[0].u_current_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_line_store_front/buffer_g[0].u_current_gate.u_cell_copy7/GATE}]\
            [get_pins {u_core.u_line_store_front/buffer_g[0].u_current_gate.u_cell_copy8/GATE}]\
+           [get_pins {u_core.u_line_store_front/buffer_g[0].u_current_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_line_store_front/buffer_g[1].active_q$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_front/buffer_g[1].address_q[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_front/buffer_g[1].address_q[1]$_DFFE_PN0P_/D}]\
@@ -5595,6 +5838,7 @@ set_false_path\
            [get_pins {u_core.u_line_store_front/buffer_g[1].u_current_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_line_store_front/buffer_g[1].u_current_gate.u_cell_copy7/GATE}]\
            [get_pins {u_core.u_line_store_front/buffer_g[1].u_current_gate.u_cell_copy8/GATE}]\
+           [get_pins {u_core.u_line_store_front/buffer_g[1].u_current_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_line_store_front/buffer_g[2].active_q$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_front/buffer_g[2].address_q[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_front/buffer_g[2].address_q[1]$_DFFE_PN0P_/D}]\
@@ -5760,7 +6004,6 @@ set_false_path\
            [get_pins {u_core.u_line_store_front/buffer_g[2].u_current_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_line_store_front/buffer_g[2].u_current_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_line_store_front/buffer_g[2].u_current_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_line_store_front/buffer_g[2].u_current_gate.u_cell_copy8/GATE}]\
            [get_pins {u_core.u_line_store_front/buffer_g[3].active_q$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_front/buffer_g[3].address_q[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_line_store_front/buffer_g[3].address_q[1]$_DFFE_PN0P_/D}]\
@@ -6211,17 +6454,13 @@ set_false_path\
            [get_pins {u_core.u_line_store_front/own_next_q[8]$_DFF_P_/D}]\
            [get_pins {u_core.u_line_store_front/own_next_q[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_line_store_front/pack_g[0].u_lane_gate.u_cell/GATE}]\
-           [get_pins {u_core.u_line_store_front/pack_g[0].u_lane_gate.u_cell_copy1/GATE}]\
            [get_pins {u_core.u_line_store_front/pack_g[1].u_lane_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_front/pack_g[2].u_lane_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_front/pack_g[3].u_lane_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_front/pack_g[4].u_lane_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_front/pack_g[5].u_lane_gate.u_cell/GATE}]\
-           [get_pins {u_core.u_line_store_front/pack_g[5].u_lane_gate.u_cell_copy1/GATE}]\
            [get_pins {u_core.u_line_store_front/pack_g[6].u_lane_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_front/pack_g[7].u_lane_gate.u_cell/GATE}]\
-           [get_pins {u_core.u_line_store_front/pack_g[7].u_lane_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_line_store_front/pack_g[7].u_lane_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_line_store_front/pack_q[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_line_store_front/pack_q[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_line_store_front/pack_q[11]$_DFF_P_/D}]\
@@ -6489,15 +6728,11 @@ set_false_path\
            [get_pins {u_core.u_line_store_front/u_normal_next_gate.u_cell_copy8/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy10/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_line_store_front/u_own_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_next_gate.u_cell/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_next_gate.u_cell_copy1/GATE}]\
            [get_pins {u_core.u_line_store_front/u_own_next_gate.u_cell_copy10/GATE}]\
@@ -6643,9 +6878,6 @@ set_false_path\
            [get_pins {u_core.u_mbist/step$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_mbist/u_clock_gate.u_cell/GATE}]\
            [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy12/GATE}]\
            [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy4/GATE}]\
@@ -6653,7 +6885,6 @@ set_false_path\
            [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy7/GATE}]\
            [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_mbist/u_clock_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_mbist/wait_count[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_mbist/wait_count[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_mbist/wait_count[2]$_DFFE_PN0P_/D}]\
@@ -6694,21 +6925,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[0].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy14/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy15/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy16/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[0].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[10].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[10].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[10].stored[11]$_DFF_P_/D}]\
@@ -6745,19 +6964,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[10].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy14/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[10].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[11].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[11].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[11].stored[11]$_DFF_P_/D}]\
@@ -6794,19 +7003,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[11].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy14/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[11].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].stored[11]$_DFF_P_/D}]\
@@ -6843,21 +7042,10 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy14/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy15/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy16/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[12].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].stored[11]$_DFF_P_/D}]\
@@ -6894,21 +7082,11 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy14/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy15/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy16/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[13].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].stored[11]$_DFF_P_/D}]\
@@ -6945,20 +7123,10 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy14/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy15/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[14].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].stored[11]$_DFF_P_/D}]\
@@ -6995,20 +7163,10 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy14/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy15/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[15].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[16].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[16].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[16].stored[11]$_DFF_P_/D}]\
@@ -7045,19 +7203,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[16].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy14/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[16].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[17].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[17].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[17].stored[11]$_DFF_P_/D}]\
@@ -7094,18 +7242,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[17].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy13/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[17].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[18].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[18].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[18].stored[11]$_DFF_P_/D}]\
@@ -7142,17 +7281,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[18].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy12/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[18].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[19].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[19].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[19].stored[11]$_DFF_P_/D}]\
@@ -7189,16 +7320,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[19].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy11/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[19].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[1].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[1].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[1].stored[11]$_DFF_P_/D}]\
@@ -7235,20 +7359,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[1].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy14/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy15/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[1].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[20].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[20].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[20].stored[11]$_DFF_P_/D}]\
@@ -7285,19 +7398,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[20].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy14/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[20].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[21].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[21].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[21].stored[11]$_DFF_P_/D}]\
@@ -7334,18 +7437,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[21].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy13/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[21].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[22].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[22].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[22].stored[11]$_DFF_P_/D}]\
@@ -7382,17 +7476,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[22].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy12/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[22].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[23].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[23].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[23].stored[11]$_DFF_P_/D}]\
@@ -7429,16 +7515,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[23].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy11/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[23].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[24].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[24].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[24].stored[11]$_DFF_P_/D}]\
@@ -7475,16 +7554,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[24].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy11/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[24].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[25].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[25].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[25].stored[11]$_DFF_P_/D}]\
@@ -7521,16 +7593,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[25].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy11/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[25].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[26].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[26].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[26].stored[11]$_DFF_P_/D}]\
@@ -7570,11 +7635,6 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[26].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[26].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[26].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[26].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[26].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[26].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[26].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[26].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[27].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[27].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[27].stored[11]$_DFF_P_/D}]\
@@ -7614,11 +7674,6 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[27].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[27].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[27].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[27].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[27].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[27].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[27].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[27].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[28].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[28].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[28].stored[11]$_DFF_P_/D}]\
@@ -7655,17 +7710,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[28].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy12/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[28].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[29].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[29].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[29].stored[11]$_DFF_P_/D}]\
@@ -7702,17 +7749,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[29].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy12/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[29].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[2].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[2].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[2].stored[11]$_DFF_P_/D}]\
@@ -7749,21 +7788,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[2].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy14/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy15/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy16/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[2].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[30].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[30].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[30].stored[11]$_DFF_P_/D}]\
@@ -7800,15 +7827,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[30].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy10/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[30].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[31].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[31].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[31].stored[11]$_DFF_P_/D}]\
@@ -7845,16 +7866,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[31].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy11/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[31].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[3].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[3].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[3].stored[11]$_DFF_P_/D}]\
@@ -7891,21 +7905,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[3].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy14/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy15/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy16/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[3].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].stored[11]$_DFF_P_/D}]\
@@ -7942,19 +7944,10 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy14/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[4].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].stored[11]$_DFF_P_/D}]\
@@ -7991,18 +7984,10 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy13/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy4/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[5].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[6].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[6].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[6].stored[11]$_DFF_P_/D}]\
@@ -8039,18 +8024,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[6].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy13/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[6].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[7].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[7].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[7].stored[11]$_DFF_P_/D}]\
@@ -8087,18 +8063,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[7].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy13/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[7].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[8].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[8].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[8].stored[11]$_DFF_P_/D}]\
@@ -8135,20 +8102,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[8].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy14/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy15/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[8].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[9].stored[0]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[9].stored[10]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[9].stored[11]$_DFF_P_/D}]\
@@ -8185,19 +8141,9 @@ set_false_path\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[9].stored[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy1/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy10/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy11/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy12/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy13/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy14/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy2/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy3/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy4/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy5/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy6/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy7/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy8/GATE}]\
-           [get_pins {u_core.u_output_fifo/g_single.g_entry[9].u_gate.u_cell_copy9/GATE}]\
            [get_pins {u_core.u_output_fifo/g_single.g_read_sync[0].u_sync.first_stage$_DFF_PN0_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_read_sync[0].u_sync.q$_DFF_PN0_/D}]\
            [get_pins {u_core.u_output_fifo/g_single.g_read_sync[1].u_sync.first_stage$_DFF_PN0_/D}]\
@@ -8752,11 +8698,12 @@ set_false_path\
            [get_pins {u_core.u_tile_back/commit_parity$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/commit_state[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/commit_state[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_back/commit_tile[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_back/commit_tile[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_back/commit_tile[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_back/commit_tile[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_back/commit_tile[4]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/commit_tiles[0]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/commit_tiles[1]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/commit_tiles[2]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/commit_tiles[3]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/commit_tiles[4]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/commit_tiles[5]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/fetch_parity$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/fetch_remaining[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/fetch_remaining[1]$_DFFE_PN0P_/D}]\
@@ -8965,6 +8912,19 @@ set_false_path\
            [get_pins {u_core.u_tile_back/readback_pw_own[6]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/readback_pw_own[7]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/row_seen$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[0]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[10]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[11]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[12]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[1]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[2]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[3]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[4]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[5]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[6]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[7]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[8]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/row_width[9]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/slot_dx[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/slot_dx[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_back/slot_dx[2]$_DFFE_PN0P_/D}]\
@@ -9086,6 +9046,11 @@ set_false_path\
            [get_pins {u_core.u_tile_back/u_sram/u_collar/pattern_stage$_DFF_P_/D}]\
            [get_pins {u_core.u_tile_back/u_sram/u_collar/read_captured$_DFF_P_/D}]\
            [get_pins {u_core.u_tile_back/u_sram/u_collar/read_pending$_DFF_P_/D}]\
+           [get_pins {u_core.u_tile_back/white_tile[0]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/white_tile[1]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/white_tile[2]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/white_tile[3]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_back/white_tile[4]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_front/access1_kind[0]$_DFF_PN0_/D}]\
            [get_pins {u_core.u_tile_front/access1_kind[1]$_DFF_PN0_/D}]\
            [get_pins {u_core.u_tile_front/access1_kind[2]$_DFF_PN0_/D}]\
@@ -9111,11 +9076,6 @@ set_false_path\
            [get_pins {u_core.u_tile_front/commit_state[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_front/commit_state[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_front/commit_state[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_front/commit_tile[0]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_front/commit_tile[1]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_front/commit_tile[2]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_front/commit_tile[3]$_DFFE_PN0P_/D}]\
-           [get_pins {u_core.u_tile_front/commit_tile[4]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_front/commit_tiles[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_front/commit_tiles[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_front/commit_tiles[2]$_DFFE_PN0P_/D}]\
@@ -9529,6 +9489,11 @@ set_false_path\
            [get_pins {u_core.u_tile_front/vote_tile_q[7]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_front/vote_tile_q[8]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_tile_front/vote_tile_q[9]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_front/white_tile[0]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_front/white_tile[1]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_front/white_tile[2]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_front/white_tile[3]$_DFFE_PN0P_/D}]\
+           [get_pins {u_core.u_tile_front/white_tile[4]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_window_back/filled[0]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_window_back/filled[1]$_DFFE_PN0P_/D}]\
            [get_pins {u_core.u_window_back/filled[2]$_DFFE_PN0P_/D}]\
@@ -9889,6 +9854,8 @@ set_false_path\
            [get_pins {u_core.u_window_back/u_window_gate.u_cell_copy38/GATE}]\
            [get_pins {u_core.u_window_back/u_window_gate.u_cell_copy39/GATE}]\
            [get_pins {u_core.u_window_back/u_window_gate.u_cell_copy4/GATE}]\
+           [get_pins {u_core.u_window_back/u_window_gate.u_cell_copy40/GATE}]\
+           [get_pins {u_core.u_window_back/u_window_gate.u_cell_copy41/GATE}]\
            [get_pins {u_core.u_window_back/u_window_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_window_back/u_window_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_window_back/u_window_gate.u_cell_copy7/GATE}]\
@@ -10254,6 +10221,7 @@ set_false_path\
            [get_pins {u_core.u_window_front/u_window_gate.u_cell_copy38/GATE}]\
            [get_pins {u_core.u_window_front/u_window_gate.u_cell_copy39/GATE}]\
            [get_pins {u_core.u_window_front/u_window_gate.u_cell_copy4/GATE}]\
+           [get_pins {u_core.u_window_front/u_window_gate.u_cell_copy40/GATE}]\
            [get_pins {u_core.u_window_front/u_window_gate.u_cell_copy5/GATE}]\
            [get_pins {u_core.u_window_front/u_window_gate.u_cell_copy6/GATE}]\
            [get_pins {u_core.u_window_front/u_window_gate.u_cell_copy7/GATE}]\
