@@ -35,7 +35,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 groute: $(BUILD)/5_groute.odb
 route: $(BUILD)/6_route.odb
-eco: $(BUILD)/6_eco_last.odb
+eco: $(BUILD)/6_eco_clock.odb
 final: $(BUILD)/final/6_final.odb
 gds: $(BUILD)/final/6_final.gds
 ci-flow: place
@@ -119,9 +119,18 @@ $(BUILD)/6_eco_last.odb: $(BUILD)/6_eco_touchup.odb $(BUILD)/post_touchup/signof
 	MODE=last SOURCE_STAGE=6_eco_touchup TARGET_STAGE=6_eco_last SPEF_DIR=$(BUILD)/post_touchup/signoff/parasitics \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_last.log
 
+# The register clock pins over the clock slew bound on sign-off's extraction
+# of the last round, with only the touched nets routed again
+$(BUILD)/post_last/6_final.odb: $(BUILD)/6_eco_last.odb flow/finish.tcl
+	SOURCE_STAGE=6_eco_last FINAL_DIR=post_last $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/7_post_last.log
+
+$(BUILD)/6_eco_clock.odb: $(BUILD)/6_eco_last.odb $(BUILD)/post_last/signoff/report.json flow/eco.tcl flow/stages.tcl
+	MODE=clock SOURCE_STAGE=6_eco_last TARGET_STAGE=6_eco_clock SPEF_DIR=$(BUILD)/post_last/signoff/parasitics \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco_clock.log
+
 # The final views come from the ECO's routed database
-$(BUILD)/final/6_final.odb: $(BUILD)/6_eco_last.odb flow/finish.tcl
-	SOURCE_STAGE=6_eco_last FINAL_DIR=final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/8_finish.log
+$(BUILD)/final/6_final.odb: $(BUILD)/6_eco_clock.odb flow/finish.tcl
+	SOURCE_STAGE=6_eco_clock FINAL_DIR=final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/8_finish.log
 
 # GDS with the kit's seal ring and metal fill
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts

@@ -12,11 +12,14 @@ source [file join [file dirname [info script]] stages.tcl]
 # The touch-up round repairs slew and hold on sign-off's extraction of the
 # rerouted design and routes it again on the same guides. The last round
 # sizes the drivers of the slew misses left on sign-off's extraction of the
-# touch-up, and routes only the nets that it touched.
+# touch-up, and routes only the nets that it touched. The clock round gives
+# the register clock pins still over the clock slew bound on sign-off's
+# extraction of the last round a buffer or a nearer leaf, and routes only the
+# nets that it touched.
 set mode $::env(MODE)
 set source_stage $::env(SOURCE_STAGE)
 set target_stage $::env(TARGET_STAGE)
-set sdc_mode [expr {$mode in {electrical touchup last} ? "func" : $mode}]
+set sdc_mode [expr {$mode in {electrical touchup last clock} ? "func" : $mode}]
 
 step "load $source_stage for the $mode round"
 set ::clock_tree_built 1
@@ -71,7 +74,7 @@ remove_fillers
 
 # Keep the router's view for the resizer on extracted wires
 # Its buffering moves read the global route.
-if {$mode in {func touchup last}} {
+if {$mode in {func touchup last clock}} {
   global_route -start_incremental
 }
 
@@ -149,6 +152,23 @@ if {$mode eq "electrical"} {
   step "repair the last slew misses"
   repair_extracted_slew $build_dir/reports/last_slew 1 0.70
   report_timing_summary
+} elseif {$mode eq "clock"} {
+  # Bring the last slow register clock edges closer to their drivers
+  # The output side's reset synchronizers stand between the clk and
+  # pix_out_clk logic, 580 to 750 um from the leaves that the tree gave them,
+  # and their clock pins read up to 199 ps at typical against 150 ps (run
+  # signoff-11). Slow edges run about 1.5 times typical, so the bound at
+  # slow is 0.225 ns.
+  step "bring the slow register clock edges closer"
+  move_far_clock_registers 0.225 8 100
+
+  # Split the pixel trees' full nets
+  # The tree builder gave the root of the pixel input tree 16 loads, against
+  # the fanout limit of 8 (run signoff-11), and the electrical round splits
+  # only the project's own tree buffers.
+  step "split the full pixel tree nets"
+  split_clock_fanout 8 {^clkbuf_}
+  report_timing_summary
 } else {
   # Repair transitions with the test controls free
   # The resizer leaves nets under case analysis alone, and the output launch
@@ -182,7 +202,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] isCore]} { $inst setPlacementStatus PLACED }
 }
 puts "eco: [llength $changed] new or resized cells"
-if {$mode in {touchup last}} {
+if {$mode in {touchup last clock}} {
   set touched [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -191,7 +211,7 @@ if {$mode in {touchup last}} {
       dict set touched [$net getName] $net
     }
   }
-  if {$mode eq "last"} {
+  if {$mode in {last clock}} {
     # The detailed router left 80 clock nets with a non-default rule open
     # when it met their routed wires again (runs tu-1 and tu-11), so those
     # are routed again on their guides with the touched nets.
@@ -204,7 +224,7 @@ if {$mode in {touchup last}} {
   }
   puts "eco: [dict size $touched] nets to route again"
 }
-if {$mode in {func touchup last}} {
+if {$mode in {func touchup last clock}} {
   global_route -end_incremental
 }
 
@@ -236,7 +256,7 @@ if {[info exists ::env(ROUTE)] && $::env(ROUTE)} {
   set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
   detailed_route {*}$route_args
   repair_routed_antennas $build_dir/reports/eco_antennas $route_args
-} elseif {$mode in {touchup last}} {
+} elseif {$mode in {touchup last clock}} {
   if {$mode eq "touchup"} {
     # Route every signal net again on its guide
     # An incremental detailed route left 81 clock nets with a non-default

@@ -289,7 +289,7 @@ proc sharpen_clock_edges {bound} {
 # goes to the sibling leaf nearest to it that has room, where that leaf's
 # driver stands at most half as far away as its own. The rest of a net's slow
 # pins get a buffer of their own at their centroid, one level deeper.
-proc move_far_clock_registers {bound limit} {
+proc move_far_clock_registers {bound limit {cluster_um 0}} {
   set moved 0
   set far [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -328,6 +328,35 @@ proc move_far_clock_registers {bound limit} {
   }
   puts "clock edge: $moved register clock pins moved to nearer leaves"
 
+  # Group what stayed by place
+  # With cluster_um set, pins more than that apart get buffers of their own,
+  # so that one buffer does not stand between two far groups.
+  if {$cluster_um > 0} {
+    set grouped [dict create]
+    dict for {driver pins} $far {
+      set groups {}
+      foreach pin $pins {
+        lassign $pin name x y
+        set placed 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+          lassign [lindex [lindex $groups $g] 0] first fx fy
+          if {abs($fx - $x) + abs($fy - $y) <= $cluster_um * 1000} {
+            lset groups $g [linsert [lindex $groups $g] end $pin]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} { lappend groups [list $pin] }
+      }
+      set number 0
+      foreach group $groups {
+        dict set grouped "$driver $number" $group
+        incr number
+      }
+    }
+    set far $grouped
+  }
+
   # Buffer what stayed, beside its pins
   set index 0
   dict for {driver pins} $far {
@@ -347,13 +376,13 @@ proc move_far_clock_registers {bound limit} {
 # few tree nets drive nine pins. A twin of the driver, fed from the same net,
 # takes the half of the loads on one side of their median; the parent net
 # must have room for one more load.
-proc split_clock_fanout {limit} {
+proc split_clock_fanout {limit {pattern {^(clk_|pix_capture_|pix_launch_|capture_align_)}}} {
   set block [ord::get_db_block]
   set split 0
   set moved_to_siblings 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^(clk_|pix_capture_|pix_launch_|capture_align_)} $name]} continue
+    if {![regexp $pattern $name]} continue
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm X]
     set net [$output getNet]
