@@ -161,13 +161,6 @@ if {$mode eq "electrical"} {
   # slow is 0.225 ns.
   step "bring the slow register clock edges closer"
   move_far_clock_registers 0.225 8 100
-
-  # Split the pixel trees' full nets
-  # The tree builder gave the root of the pixel input tree 16 loads, against
-  # the fanout limit of 8 (run signoff-11), and the electrical round splits
-  # only the project's own tree buffers.
-  step "split the full pixel tree nets"
-  split_clock_fanout 8 {^clkbuf_}
   report_timing_summary
 } else {
   # Repair transitions with the test controls free

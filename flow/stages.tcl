@@ -376,13 +376,13 @@ proc move_far_clock_registers {bound limit {cluster_um 0}} {
 # few tree nets drive nine pins. A twin of the driver, fed from the same net,
 # takes the half of the loads on one side of their median; the parent net
 # must have room for one more load.
-proc split_clock_fanout {limit {pattern {^(clk_|pix_capture_|pix_launch_|capture_align_)}}} {
+proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set split 0
   set moved_to_siblings 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp $pattern $name]} continue
+    if {![regexp {^(clk_|pix_capture_|pix_launch_|capture_align_)} $name]} continue
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm X]
     set net [$output getNet]
