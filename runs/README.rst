@@ -9,15 +9,16 @@ session on the saved database. A record in this folder gives the paths, the caus
 and the fix for each run that decided something.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record`` in
-``make signoff`` (run signoff-10); ``placed.png`` and ``routed.png`` by ``make picture``
+``make signoff`` (run signoff-11); ``placed.png`` and ``routed.png`` by ``make picture``
 (``scripts/layout_picture.tcl``); ``ir_drop_vdd.png``, ``ir_drop_vss.png``,
 ``current_vdd.png`` and ``current_vss.png`` by ``scripts/power_maps.py`` from
-sign-off's supply analysis of run signoff-10; ``timing-t13.rst`` by
+sign-off's supply analysis of run signoff-11; ``timing-t13.rst`` by
 ``scripts/timing_table.py`` from t13's report, ``timing-eco-3.rst``
 from eco-3's, ``timing-tu-3.rst`` from tu-3's, ``timing-signoff-8.rst``
-from signoff-8's and ``timing-signoff-10.rst`` from signoff-10's.
-``placed.png`` shows place-4 and ``routed.png`` the routed layout of run
-signoff-10 (release 1.1).
+from signoff-8's, ``timing-signoff-10.rst`` from signoff-10's and
+``timing-signoff-11.rst`` from signoff-11's.
+``placed.png`` and ``routed.png`` show the placed and routed layout of run
+signoff-11.
 
 .. list-table::
    :header-rows: 1
@@ -623,3 +624,43 @@ signoff-10 (release 1.1).
      - 
      - 
      - handoff.rst
+   * - so-ci
+     - 7a01f44
+     - sign-off's lock, design, bench, mutants and coverage checks on commit 663b827 (the mended tile commit, padding and output cut, with their tests) at 3 threads: bench 17 of 17, coverage pass, mutants 26 of 30 (all) and 16 of 20 (control) with signoff-9's eight survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl-faults.rst, mutants.rst
+   * - tu-slack
+     - 7a01f44
+     - sign-off's ``parasitics,slack`` at 3 threads on the touch-up views (``post_touchup``) of run signoff-11's build, before the last slew round: 66 of 66
+     - +0.305
+     - 0
+     - +0.036
+     - 
+     - 
+     - 
+     - signoff.rst
+   * - signoff-11
+     - 7a01f44
+     - ``make NUM_CORES=12 gds`` from a clean clone of 663b827 (the mended RTL on release 1.2's grid and tree), then ``make NUM_CORES=12 signoff`` in it at 68fcab4; SIGNOFF FAIL with 25 checks passed: DRC (four fill-space markers at one place), clocks (4 clock-pin slews at typical, worst 199.4 ps) and electrical (fanout 16 at the pixel input tree's root) fail, the two 'tool:' rows open; IR 3.13 and 3.25 mV at 1.25 times, no hot spot; clock report skew 0.686 ns at slow
+     - +0.304 (func, capture, bist)
+     - 0
+     - +0.058 (func, slow); +0.038 (func, fast)
+     - 
+     - 0 router markers, 0 antenna; DRC 4 markers; LVS 26 of 26
+     - 1,263,987
+     - signoff.rst, timing-signoff-11.rst
+   * - clk-1, clk-2
+     - 7a01f44
+     - the clock round on a copy of signoff-11's last-round database with its extraction, at 3 threads, and sign-off's parasitics, slack, clocks, electrical, antenna, routing and equivalence checks: clk-1 (far clock pins buffered, stock tree nets split) clears the slews and the fanout but puts one pixel port register 2 ps over 0.6 ns; clk-2 (far clock pins only, the round in 7d01947) passes clocks 29 of 29, slack 66 of 66, equivalence and antenna, and leaves the fanout
+     - +0.305
+     - 0
+     - +0.038
+     - 
+     - 0 router markers, 0 antenna
+     - 
+     - signoff.rst

@@ -846,13 +846,44 @@ best-fed point, VDD falls from 8.33 to 2.90 mV (35%) and VSS from 8.89 to
 2.63 mV (30%). The worst drops fall from 10.13 and 9.45 mV to 3.24 and
 3.04 mV in the estimate, and to 3.28 and 4.25 mV in dev-ir.
 
+Sign-off of the routed grid (signoff-11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run signoff-11 built the flow's grid, feeders and spread tree with the mended
+RTL of ``runs/rtl-faults.rst`` to GDS and signed it off (``runs/signoff.rst``).
+Sign-off's own maps of that routed layout, from ``scripts/power_maps.py`` in
+the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 1.25 times the virus power
+     - signoff-10 (release 1.1)
+     - signoff-11
+   * - worst drop, VDD
+     - 10.22 mV
+     - 3.13 mV at (1776, 1323) um
+   * - worst drop, VSS
+     - 9.48 mV
+     - 3.25 mV at (1863, 1985) um
+   * - hot spots by the specification's criterion (largest excess)
+     - not judged then; 2 on VDD and 1 on VSS on base-ir, its layout rebuilt
+     - none (0.80 mV on VDD at (910, 1810), 0.71 mV on VSS at (840, 1730))
+   * - worst branch against 70% of the LEF limit
+     - Metal1 of VSS, 59.9%
+     - TopVia2 of VDD, 24.7%; Metal1 18.3%
+
+The same run found the core clock's skew at 0.686 ns at slow on extracted
+wires against 0.6 ns (insertion 2.318 to 3.004 ns), where signoff-10 read
+0.546 ns; at fast it reads 0.272 ns. Whether the spread tree or the new
+placement causes it was not traced. Its DRC also shows four fill-space
+markers at one place.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-No layout of the flow's grid, feeders and spread tree has been routed,
-extracted or signed off: the release run is to come, and with it DRC and LVS
-of the whole chip, timing in every mode after the ECO rounds, the clock
-report on extracted wires, and sign-off's own maps of the new layout. The
+Before signoff-11 no layout of the flow's grid, feeders and spread tree had
+been routed, extracted or signed off. The
 kit's TopVia1, TopMetal1, TopVia2, TopMetal2 and slit tables pass on the
 floorplan of the flow's grid, and TM2.bR written out from the layout rules
 finds no edge pair there; the other tables were not run on it. Dev-1 went on

@@ -151,8 +151,21 @@ clears only ``spi_sclk`` flops, and ``rst_n`` and the test-mode resets reach
 every register. That was read from the RTL; the sign-off crossings check
 judges the structure on the final netlist.
 
+Layout
+======
+
+Run signoff-11 laid out the mended RTL once, by a new run of the flow
+(``runs/signoff.rst``). Its bench, gate-level runs, equivalence, RTL match,
+crossings, LVS and slack pass, and so do both proofs and the five netlist
+simulations. Its verdict is SIGNOFF FAIL on three items of the layout: four
+clock pins of the output side's new reset synchronizers over the clock slew
+bound, the fanout of the pixel input tree's root, and four fill-space markers
+in the DRC; and the core clock's skew reads 0.686 ns at slow in the clock
+report. The flow's clock round (run clk-2) clears the clock slews on a copy.
+
 Not covered
 ===========
+
 
 - The one-column corner at the least spacing (200 cycles with only 48 without
   pixels) cannot be reached with one-line frames under the interface's frame

@@ -622,3 +622,99 @@ and fast, the floorplan and routing-layer checks and the power maps (worst
 Metal1 branch of VSS at 59.9% of 70% of the LEF's limit). The layout
 picture, the IR and current maps in this folder and *Timing of signoff-10*
 come from this run. Release 1.1 is declared on it (*Release 1.1*).
+
+signoff-11 (the mended RTL)
+---------------------------
+
+signoff-11 is the flow of commit 663b827 (the mended tile commit, padding and
+output cut of ``runs/rtl-faults.rst``, on release 1.2's sized grid and spread
+tree), ``make NUM_CORES=12 gds`` from a clean clone into an empty build folder
+from 14:11 to 16:47 UTC on 2026-12-27, followed by ``make NUM_CORES=12
+signoff`` in the same clone at commit 68fcab4 from 16:53 to 18:46. Commit
+68fcab4 adds only documents, tests, the proofs' shared cell models and the
+hand-off views that this build wrote, so make rebuilt nothing of the layout.
+Synthesis to the detailed route took 1 h 01 min, the ECO rounds 42 min, the
+extraction and touch-up 28 min, the touch-up's extraction and the last slew
+round 10 min, the final views and GDS 14 min, and the hand-off views and
+checks 1 h 53 min. Synthesis gives 51,968 cells; the routed core holds 73,763
+cells at 52.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, structure, equivalence, RTL, crossings (13 of 13, with the narrowed datapath-reset entry), coverage, goals
+     - pass
+   * - bench, gate-level simulation, mutants
+     - 17 of 17, 24 of 24, 26 of 30 (all) and 16 of 20 (control)
+   * - placement, macros, grid, corners, parasitics
+     - pass
+   * - power, IR drop
+     - 114.17 mW; drop 0.21% on VDD (2.51 mV) and 0.22% on VSS (2.60 mV) at that power, against 1.6%
+   * - constraints, exceptions, sdc
+     - pass
+   * - LVS
+     - 26 of 26
+   * - DRC
+     - fail, 3 of 5 items: two markers of M2Fil.b and two of M3Fil.b (filler space 0.42 um) at (614.56, 614.56) um, on fill shapes
+   * - antenna
+     - pass
+   * - slack
+     - pass, 66 of 66: setup +0.304 ns at slow; hold +0.058 ns at slow and +0.038 ns at fast (``runs/timing-signoff-11.rst``)
+   * - clocks
+     - fail, 25 of 29: clock-pin slew 199.4 ps at typical against 150 ps on 4 of 9,441 pins (the output side's catch flop and reset synchronizer and two write-pointer synchronizer flops on one leaf net); port registers within 0.540 ns (pixel input) and 0.013 ns (SPI)
+   * - electrical
+     - fail: the root of the pixel input tree (``clkbuf_0_u_core.pix_in_clock``) drives 16 level buffers against the fanout limit of 8, in every mode and corner; the 20 bond pads' slews stand under their 'tool:' row; no other pin
+   * - routing
+     - the top-layer 'tool:' row only
+   * - rebuilt
+     - pass, 8 of 8: the views committed in 68fcab4 equal the build
+
+The verdict is SIGNOFF FAIL with 25 checks passed (failed: drc, clocks,
+electrical; open: routing; not applicable: lock, frozen, levels, faults,
+record). ``runs/signoff.csv`` is its record. Of the project's scripts, the two
+proofs, the five netlist simulations, the bond-pad checks at slow, typical and
+fast, the floorplan and routing-layer checks and the power maps pass. The power
+maps read 3.13 mV on VDD and 3.25 mV on VSS at 1.25 times the virus power
+(0.26% and 0.27% of 1.2 V), no hot spot by the specification's criterion
+(largest excess 0.80 and 0.71 mV), and the worst branch at 24.7% of 70% of the
+LEF limit (TopVia2 of VDD), Metal1 at 18.3%. The clock report fails at slow:
+the core clock's skew is 0.686 ns against 0.6 ns (insertion 2.318 to 3.004
+ns); at fast it reads 0.272 ns (insertion up to 1.339 ns). The layout picture,
+the IR and current maps in this folder and *Timing of signoff-11* come from
+this run.
+
+The clock slews, the fanout, the fill markers and the skew are new against
+signoff-10. The four clock pins share a leaf net whose buffer stands 580 um
+from the first two, since the reset synchronizers sit between the ``clk`` and
+``pix_out_clk`` logic; the tree builder's H-tree for the pixel input clock put
+no buffer between its root and its 16 level buffers.
+
+Clock round (clk-1, clk-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` has a clock round (``MODE=clock``) after the last slew round,
+on sign-off's extraction of that round: every register clock pin over 0.225 ns
+at slow gets a buffer beside it, one for each group of pins within 100 um, and
+only the touched nets and the wide-rule clock nets are routed again. Both runs
+took a copy of signoff-11's last-round database with signoff-11's own
+extraction, at 3 threads, and sign-off's parasitics, slack, clocks,
+electrical, antenna, routing and equivalence checks on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - round
+     - result
+   * - clk-1
+     - the far pins' buffers, and a twin driver for each stock tree net over 8 loads
+     - clock slews and the fanout cleared; the pixel input clock's port register ``u_pix_rx.write_data_fall[2]`` at 0.602 ns from the mean against 0.6 ns, so the twin was taken out
+   * - clk-2
+     - the far pins' buffers (two buffers, 0 router violations)
+     - clocks 29 of 29, slack 66 of 66 (setup +0.305 ns, hold +0.038 ns), equivalence 6 of 6, antenna pass; electrical misses only the root's fanout of 16 and the bond pads
+
+The clock round is in ``make final`` from commit 7d01947. The full sign-off of
+a layout with it, the DRC of its fill and its clock report have not been run.
+The fill markers and the skew at slow are not mended yet.
