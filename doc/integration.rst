@@ -9,7 +9,14 @@ chip over SPI at the north pads. The core clock, the reset and the test pins
 enter at the south. The pins and registers are specified in *Langresse-STC
 interface*, and the design behind them in *Langresse-STC specification*.
 
-This note describes release 1.1 (commit b7767dd), which is not signed off.
+This note describes release 1.1 (commit b7767dd), which is not signed off,
+and the behaviour of main's RTL, which differs from it in three mends: the
+tile commit meets the spacing rule of *Langresse-STC specification*, section
+Tile-state RAMs, padded lines are paced by the output FIFO, and a datapath
+reset stops the output between words within three ``pix_out_clk`` cycles. The
+interface rules in this note are main's. Main's layout (run signoff-11) fails
+sign-off, so its views in ``handoff/`` are for evaluation only, and the
+figures below stay release 1.1's until a run of main's layout passes.
 Section Pending items lists every target that is still missed and what it
 means for your board. Each measured figure below names the run that gave it,
 as listed in *Runs*, and the figures stand in tables so that a later run can
@@ -852,3 +859,12 @@ stand in the sign-off pending list (``signoff/pending``) with their causes.
        ``scripts/check_bond_pads.tcl`` holds each to its pad pin
      - The bond-pad edges follow your 10 pF load and the output pad's drive,
        as the output budgets already assume. No internal pin misses.
+   * - Main's layout (signoff-11)
+     - SIGNOFF FAIL: four clock pins over the clock slew bound (199.4 ps at
+       typical against 150 ps), the pixel input tree's root at a fanout of 16
+       against 8, four fill-space markers in the DRC, and a core clock skew of
+       0.686 ns at slow against 0.6 ns in the clock report
+     - The views in ``handoff/`` (LEF with the sized grid's supply pins,
+       Liberty, SDC) come from this layout. Use them to evaluate main's
+       supply pins and timing; build a board against release 1.1's views
+       until a run of main's layout passes.

@@ -10,6 +10,51 @@ The project's own checks that stand in for them pass in the same run. The
 command's release bars (``signoff run --release``) allow nothing open, so this
 release does not meet them.
 
+Main has moved on since this release: its RTL mends the tile commit, the
+padding and the output cut, and its layout has release 1.2's grid and spread
+clock tree. Run signoff-11 signed that layout off with SIGNOFF FAIL (25 checks
+passed; clocks, electrical and DRC failed, *Sign-off of the first routed
+pass*, section signoff-11), so no release is declared on it. The views
+committed in ``handoff/`` on main are signoff-11's, with these checksums; the
+views of release 1.1 are those of commit b7767dd, listed under Hand-off views
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View of signoff-11
+     - SHA-256
+   * - ``langresse.gds``
+     - ``f04cef04e7ff629b030f4e62da9bf31b9318f9f6838f4800bf7933fd968571d5``
+   * - ``langresse.lef``
+     - ``dc71bd098dad4ba8638c17bcc9eb6810d7af3686fbe19e5c03a0ca4ff993c923``
+   * - ``langresse.pg.v``
+     - ``1c5fed2090d25199462d06bf46e989e557d6825fdc848de3fe294b62d52a9fcc``
+   * - ``langresse.v``
+     - ``d6d0d56c43853c3afaba5edff52060f89ab122d6efd7d7a9d4c971994a175a3b``
+   * - ``langresse_bist.sdc``
+     - ``5c4cdc4dd7c1ff56f6c2d06f7080ce16362f57aa11597ee69a097984905ef445``
+   * - ``langresse_capture.sdc``
+     - ``b8d3b4dd0cb7fd81a15b86ae9c3310db1817204123757317c427b64ddbcb6b84``
+   * - ``langresse_fast.lib``
+     - ``47b6fe7e43021b793bd5f7c24fb534151076b93be4c81787bb2b271bc5324d6f``
+   * - ``langresse_fast.spef``
+     - ``4476d88b17c24c7974c6beb55897d7890b8975c1958a1b82581ec586543f5aa2``
+   * - ``langresse_func.sdc``
+     - ``330e0ca87fa81dfa552e1da1af969ba61b50d2700043d0f3181e27206f75a0ee``
+   * - ``langresse_shift.sdc``
+     - ``531568faa80780f9c9b1cc9a08a22277249a2253666f48d21e3fe6c16c8f2634``
+   * - ``langresse_slow.lib``
+     - ``7fc104d9e25bee1f2cfdf68c8097293e3a21bd138d7f24e74e85613cfb0231f5``
+   * - ``langresse_slow.spef``
+     - ``d64cc1c910a30988e1515168372f5897a2825bba8dae2c9a38d4e86c43260283``
+   * - ``langresse_typ.lib``
+     - ``a62f52863968ab54e518532258c1fd237287a6ae192de30c5207182673dc7e8f``
+   * - ``langresse_typ.spef``
+     - ``fb967085b0d0a5d23b96273c859e0f8de455e8a41e62aad1c0ae9276871bc911``
+
+
 Commit and run
 ==============
 
@@ -136,9 +181,9 @@ Hand-off views
 ==============
 
 ``make signoff`` built these views in ``build/langresse/handoff/`` from the
-release run's own extraction. The LEF, Liberty and SDC views are committed
-in ``handoff/``, and the run's ``rebuilt`` check found them equal to the
-build. The GDS, netlists and SPEF are built, not committed.
+release run's own extraction. The LEF, Liberty and SDC views were committed
+in ``handoff/`` at the release commit, and the run's ``rebuilt`` check found
+them equal to the build. The GDS, netlists and SPEF are built, not committed.
 
 .. list-table::
    :header-rows: 1

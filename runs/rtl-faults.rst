@@ -158,8 +158,8 @@ Run signoff-11 laid out the mended RTL once, by a new run of the flow
 (``runs/signoff.rst``). Its bench, gate-level runs, equivalence, RTL match,
 crossings, LVS and slack pass, and so do both proofs and the five netlist
 simulations. Its verdict is SIGNOFF FAIL on three items of the layout: four
-clock pins of the output side's new reset synchronizers over the clock slew
-bound, the fanout of the pixel input tree's root, and four fill-space markers
+clock pins on one leaf net, among them the output side's new catch flop, over
+the clock slew bound, the fanout of the pixel input tree's root, and four fill-space markers
 in the DRC; and the core clock's skew reads 0.686 ns at slow in the clock
 report. The flow's clock round (run clk-2) clears the clock slews on a copy.
 
