@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(BUILD)/objects \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts groute route eco final gds handoff signoff proofs ci-flow check-floorplan picture clean
+.PHONY: synth floorplan place cts groute route eco final gds handoff signoff proofs ci-flow check-floorplan test-fill picture clean
 
 synth: $(BUILD)/synth/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -181,6 +181,11 @@ signoff: $(BUILD)/final/6_final.gds
 proofs:
 	sby -f tests/formal/ddr_out.sby -d $(BUILD)/proofs/ddr_out
 	sby -f tests/formal/launch_inputs.sby --prefix $(BUILD)/proofs/launch_inputs
+
+# The density fill's passes keep their margin from each other, also across
+# separate polygons of the free area
+test-fill:
+	$(PYTHON_EXE) tests/fill/test_density_fill.py
 
 check-floorplan: $(BUILD)/3_place.odb
 	ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -194,6 +194,8 @@ class Filler:
         self.target = self.layout.create_cell("fill")
         self.margin = to_dbu(layout, margin)
         self.tiles = {}
+        # Each tile cell also holds its fill box on this layer, which stays here
+        self.footprint = self.layout.layer(db.LayerInfo("footprint"))
 
     def tile(self, shapes, pitch):
         key = (tuple(sorted(shapes.items())), pitch)
@@ -201,26 +203,33 @@ class Filler:
             cell = self.layout.create_cell(f"tile{len(self.tiles)}")
             for spec, box in shapes.items():
                 cell.shapes(self.layout.layer(*spec)).insert(box_um(self.layout, box))
+            cell.shapes(self.footprint).insert(cell.bbox())
             first = box_um(self.layout, next(iter(shapes.values()))).area()
             steps = [to_dbu(self.layout, value) for value in pitch]
             self.tiles[key] = (cell.cell_index(), cell.bbox(), db.Vector(steps[0], 0), db.Vector(0, steps[1]), first)
         return self.tiles[key]
 
     # Fill in passes of smaller tiles, all on one grid from the origin, into
-    # a cell of its own, and return the area of the first layer. The next
-    # pass takes both what is left of the polygons that got tiles and the
-    # polygons that got none.
+    # a cell of its own, and return the area of the first layer. Each pass
+    # takes the region less the fill boxes of the pass before, each grown by
+    # the margin with square corners. That keeps the margin between passes
+    # also where two polygons of the region come within it of each other
+    # (at a corner, say), since fill_region cuts a polygon's remaining part
+    # only by the boxes placed in that polygon.
     def fill(self, region, ladder):
         cell = self.layout.create_cell("pass")
         area = 0
-        for index, box, row, column, first in ladder:
-            remaining_parts = db.Region()
-            remaining_polygons = db.Region()
+        margin = db.Vector(self.margin, self.margin)
+        for rank, (index, box, row, column, first) in enumerate(ladder):
             before = sum(instance.cell_inst.size() for instance in cell.each_inst())
-            cell.fill_region(region, index, box, row, column, db.Point(0, 0),
-                             remaining_parts, db.Vector(self.margin, self.margin), remaining_polygons)
+            cell.fill_region(region, index, box, row, column, db.Point(0, 0), None, margin, None)
             area += (sum(instance.cell_inst.size() for instance in cell.each_inst()) - before) * first
-            region = remaining_parts + remaining_polygons
+            if rank == len(ladder) - 1:
+                break
+            placed = db.RecursiveShapeIterator(self.layout, cell, self.footprint)
+            placed.unselect_all_cells()
+            placed.select_cells([index])
+            region = region - db.Region(placed).sized(self.margin)
         return cell, area
 
     def keep(self, cell):
@@ -230,6 +239,8 @@ class Filler:
         self.target.flatten(-1, True)
         counts = {}
         for index in self.layout.layer_indexes():
+            if index == self.footprint:
+                continue
             shapes = self.target.shapes(index)
             if not shapes.is_empty():
                 info = self.layout.get_info(index)

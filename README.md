@@ -172,7 +172,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, mutants and coverage, the flow through placement, the early sign-off on the placed database and the floorplan check |
+| `bash .ci/run` | the test command: sign-off of lock, design, bench, mutants and coverage, the density fill test, the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route` | the flow stages; each saves a database under `build/langresse/` |
 | `make final`, `make gds` | final views and the GDS with seal ring and fill |
 | `make handoff` | the hand-off views in `build/langresse/handoff/` (LEF, Liberty per corner, netlists, SPEF, SDC per mode, GDS, SHA256SUMS), from the parasitics of the last sign-off run; `make signoff` builds them itself |
@@ -184,6 +184,7 @@ Open:
 | `python3 scripts/power_maps.py IR_FOLDER [--hot-spots-only]` | sign-off's IR maps as pictures, the current density against the LEF's limits and the hot spots by the specification's criterion |
 | `ODB=... openroad -no_init -exit scripts/clock_cell_density.tcl` | the densest windows of clock cells in the core tree |
 | `make check-floorplan`, `make picture` | the floorplan check and the layout pictures |
+| `make test-fill` | the test of the density fill's passes (`tests/fill/test_density_fill.py`): tiles of different passes keep the pass margin, corner to corner, also across separate polygons of the free area |
 | `scripts/netlist_sim.sh scan\|bist\|four_state\|capture\|output_frame NETLIST` | the gate-level scan shift, BIST, four-state, scan capture and at-speed output frame simulations |
 
 The tools the project needs are those of the IHP SG13G2 design machine:
