@@ -664,3 +664,23 @@ signoff-11.
      - 0 router markers, 0 antenna
      - 
      - signoff.rst
+   * - signoff-12
+     - 7a01f44
+     - ``make NUM_CORES=12`` from a clean clone of 6c25d41 (main's flow with the clock round) through the metal fill, the density fill at 2fe0a12, ``make NUM_CORES=12 signoff`` at 00a29bf; not ended when recorded: 25 checks passed (LVS 26 of 26, slack 66 of 66, clocks 29 of 29, rebuilt 8 of 8), electrical (fanout 16 and the bond pads) and routing open under their pending rows, DRC still running
+     - pass
+     - 0
+     - pass
+     - 
+     - LVS 26 of 26; DRC not ended
+     - 
+     - signoff.rst
+   * - fill-old
+     - 7a01f44
+     - the density fill of 6c25d41 on signoff-12's metal-filled GDS at 2 threads, as a probe: the same shapes as signoff-12's fill and one more 1 um square on Metal2 and on Metal3 at (613.44, 613.44) um, 0.24 um from a 2 um square at (614.68, 614.68) um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff.rst

@@ -715,6 +715,68 @@ electrical, antenna, routing and equivalence checks on the result.
      - the far pins' buffers (two buffers, 0 router violations)
      - clocks 29 of 29, slack 66 of 66 (setup +0.305 ns, hold +0.038 ns), equivalence 6 of 6, antenna pass; electrical misses only the root's fanout of 16 and the bond pads
 
-The clock round is in ``make final`` from commit 7d01947. The full sign-off of
-a layout with it, the DRC of its fill and its clock report have not been run.
-The fill markers and the skew at slow are not mended yet.
+The clock round is in ``make final`` from commit 7d01947; signoff-12 below is
+the full sign-off of a layout with it.
+
+signoff-12 (the clock round and the density fill mend)
+------------------------------------------------------
+
+signoff-12 is ``make NUM_CORES=12`` from a clean clone of commit 6c25d41 into
+an empty build folder, through the kit's metal fill, from 16:16 to 19:38 UTC
+on 2026-12-28; then in the same clone at commit 2fe0a12 the density fill and
+GDS (19:39 to 19:46), and at commit 00a29bf ``make NUM_CORES=12 signoff``
+from 19:57; at 21:58 UTC its DRC had run 1 h 32 min and not ended, and the results recorded here stop there. Among the flow's inputs, 2fe0a12 changes only
+``scripts/density_fill.py``, and 00a29bf only the committed Liberty views,
+which this build's ``make handoff`` wrote: a first ``make signoff`` at 2fe0a12
+was stopped once its views were built and differed from signoff-11's. The
+placed database repeats signoff-11's (``make picture`` gives the same
+``placed.png``). Synthesis to the detailed route took 1 h 11 min, the ECO
+rounds 59 min, the touch-up 40 min, the last slew round 15 min, the clock
+round 8 min, the final views and GDS 15 min (the density fill 7 min), and the
+hand-off views 7 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, structure, equivalence, RTL, crossings (13 of 13), coverage, goals
+     - pass
+   * - bench, gate-level simulation, mutants
+     - 17 of 17, 24 of 24, pass (all and control draws)
+   * - placement, macros, grid, corners, parasitics
+     - pass
+   * - power, IR drop
+     - pass, power 5 of 5 and IR 2 of 2 (their figures are in the run's report, which is written when the run ends)
+   * - constraints, exceptions, sdc
+     - pass
+   * - LVS
+     - 26 of 26
+   * - DRC
+     - not finished when this was written: the item had run 1 h 32 min, and the sign-off command had not yet judged any of its decks
+   * - antenna
+     - pass
+   * - slack
+     - pass, 66 of 66
+   * - clocks
+     - pass, 29 of 29: the four clock-pin slews of signoff-11 are gone
+   * - electrical
+     - open: the root of the pixel input tree (``clkbuf_0_u_core.pix_in_clock``) drives 16 level buffers against the fanout limit of 8, in every mode and corner, under its row in ``signoff/pending``; the 20 bond pads' slews (worst 2.812 ns at slow) under their 'tool:' row; no other pin
+   * - routing
+     - the top-layer 'tool:' row only
+   * - rebuilt
+     - pass, 8 of 8: the views committed in 00a29bf equal the build
+
+The verdict has not been given: the run had passed 25 checks, with electrical and routing open under their pending rows and only drc still running, and none failed. The project's scripts after the sign-off command (proofs, netlist simulations, clock report, bond-pad, floorplan and routing-layer checks, power maps) had not run, so signoff-12 gives no clock report skew. ``runs/signoff.csv`` and *Timing of signoff-11* stay signoff-11's.
+
+The density fill: the script of 6c25d41, run as a probe (fill-old, not
+committed) on this build's metal-filled GDS at 2 threads, writes every shape
+that signoff-12's fill writes and one more on Metal2 and on Metal3: a 1 um
+square at (613.44, 613.44) to (614.44, 614.44) um, 0.24 um in x and in y from
+a 2 um square at (614.68, 614.68) um, where the 4.2 um squares of the first
+pass at (610.0, 615.0) and (615.0, 610.0) um part the free area beside them
+into two polygons that come within the margin at that corner. That is the
+place of signoff-11's four markers. The mended script leaves that square out;
+the fill counts are 433,291 squares on Metal2 and 304,199 on Metal3 (one fewer
+each), and the density figures of its log are unchanged.
+

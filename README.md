@@ -11,7 +11,7 @@ flow scripts and sign-off configuration, from specification to GDS.
 
 ![Routed design](runs/routed.png)
 
-IR drop at 1.25 times the power-virus power (run signoff-11): `runs/ir_drop_vdd.png`.
+IR drop at 1.25 times the power-virus power (run signoff-11): `runs/ir_drop_vdd.png`. The layout picture is signoff-12's.
 
 Main holds the RTL of release 1.1 with three mends, each with a test that
 fails on the earlier RTL (runs/rtl-faults.rst and the RTL freeze table
@@ -25,20 +25,15 @@ release 1.2's power grid (a 20 um ring, 10 um TopMetal1 and TopMetal2 stripes,
 straps at the ten core supply pads and TopMetal1 feeders at the row ends) and
 its spread clock tree.
 
-Run signoff-11 laid that RTL out and signed it off: `make NUM_CORES=12 gds`
-from a clean clone of 663b827 and `make NUM_CORES=12 signoff` in it at
-68fcab4, 2 h 36 min and 1 h 53 min. The picture above is its layout. The verdict is SIGNOFF
-FAIL with 25 checks passed. Three items fail beyond the two 'tool:' rows: four
-clock pins on one leaf net of the pixel output tree, among them the output
-side's new catch flop, over the clock slew bound (199.4 ps at typical against
-150 ps), the pixel input tree's root with
-16 loads against the fanout limit of 8, and four fill-space markers at one
-place in the DRC. The project's clock report reads 0.686 ns of core clock skew
-at slow against 0.6 ns. The IR drop falls to 3.13 and 3.25 mV at 1.25 times,
-with no hot spot. Main's flow adds a clock round after signoff-11 that clears
-the clock slews on a copy of its layout (run clk-2); no full sign-off of a
-layout with it has been run. No release is declared on signoff-11, and the
-views in `handoff/` are signoff-11's.
+Run signoff-12 laid that RTL out with main's flow and signed it off:
+`make NUM_CORES=12` from a clean clone of 6c25d41 through the metal fill
+(3 h 22 min), the density fill at 2fe0a12 and `make NUM_CORES=12 signoff` at
+00a29bf (started 19:57 UTC on 2026-12-28). The picture above is its layout. When this was written its DRC had not ended, so it has no verdict yet: 25 checks had passed, among them LVS 26 of 26, slack 66 of 66, clocks 29 of 29 and rebuilt 8 of 8, and electrical and routing stood open under their pending rows, with no check failed.
+The clock round of main's flow clears the clock slews that signoff-11 (the
+same RTL without that round) missed, and the density fill no longer puts a
+fill square within 0.42 um of another at a corner where two parts of the free
+area meet, which gave signoff-11 its four fill-space markers. Whether sign-off's DRC of signoff-12 is clean is not known yet; the project's clock report, run after the command, has not been read on it.
+No release is declared on signoff-12; the views in `handoff/` are its views.
 
 Release 1.1 (commit b7767dd, run signoff-10) is the last release: SIGNOFF
 OPEN with only the two 'tool:' rows open, on the earlier RTL and grid. See
@@ -48,7 +43,8 @@ signoff-8).
 ## Targets and measured results
 
 The figures come from run signoff-11 (main's RTL at commit 7a01f44, layout of
-663b827, checked at 68fcab4). Timing is sign-off's, on extracted parasitics
+663b827, checked at 68fcab4), except where a row names signoff-12 (the same RTL
+with main's flow, runs/signoff.rst). Timing is sign-off's, on extracted parasitics
 with 5% OCV, one mode and corner a session.
 
 | target (specification) | measured | run |
@@ -58,7 +54,7 @@ with 5% OCV, one mode and corner a session.
 | skew 0.6 ns, insertion 3.5 ns from the pad | skew 0.686 ns slow, **missed**, 0.272 ns fast; insertion 3.004 ns slow, 1.339 ns fast, met | signoff-11 (scripts/clock_report.tcl) |
 | pixel input 6.5 ns max, 1.0 ns min | setup and hold met at every corner; the pixel clock's port registers within 0.540 ns of its mean against 0.6 ns | signoff-11 |
 | pixel output 4.0 ns before each edge, hold 0 | output setup +0.761 ns at slow, hold +0.203 ns at fast; met | signoff-11 |
-| clock-pin slew 150 ps at typical | 199.4 ps on 4 of 9,441 pins, **missed**; met with the clock round on a copy (clk-2) | signoff-11, clk-2 |
+| clock-pin slew 150 ps at typical | 199.4 ps on 4 of 9,441 pins, **missed**, in signoff-11; met with the clock round (clocks 29 of 29) | signoff-11, signoff-12 |
 | scan shift at 25 MHz, port registers | shift port skew 0.674 ns against 1.2 ns, met | signoff-11 |
 | slew, capacitance and fanout | fanout 16 at the pixel input tree's root against 8, **missed**, under its pending row; the 20 output bond pads read 2.812 ns at slow against 0.75 ns under a 'tool:' row, with `scripts/check_bond_pads.tcl` passing at every corner; every other pin met | signoff-11 |
 | one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | signoff-11 bench |
@@ -69,9 +65,9 @@ with 5% OCV, one mode and corner a session.
 | about 31,000 cells | 51,968 synthesized at radius 6; 73,763 placed cells | signoff-11, synth-radius |
 | 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.9% | signoff-11 |
 | bench, coverage, mutants | bench 17 of 17 items on RTL and 24 of 24 on the netlists, coverage passes (99.42% of lines, 99.26% of branches), mutants 26 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-11 |
-| DRC, LVS, GDS with seal ring and fill | DRC **missed**: 2 markers each of M2Fil.b and M3Fil.b at (614.56, 614.56) um; LVS 26 of 26; antenna clean | signoff-11 |
+| DRC, LVS, GDS with seal ring and fill | signoff-11: DRC **missed**, 2 markers each of M2Fil.b and M3Fil.b at (614.56, 614.56) um; signoff-12 (density fill of 2fe0a12): the fill square there is gone (probe fill-old, runs/signoff.rst), DRC not finished yet, LVS 26 of 26, antenna clean | signoff-11, signoff-12 |
 | power | 114.17 mW on the power-virus run | signoff-11 |
-| hand-off views | built by `make signoff`; the committed LEF, Liberty and SDC equal the build (rebuilt 8 of 8) | signoff-11 |
+| hand-off views | built by `make signoff`; the committed LEF, Liberty and SDC equal the build (rebuilt 8 of 8) | signoff-12 |
 
 Two items of the sign-off command cannot serve this padded die, and stay
 open under 'tool:' rows in `signoff/pending`, each with the project's own
@@ -79,7 +75,7 @@ check standing in:
 
 - Routing top layer: the item counts port pins, and the 45 signal ports are
   the bond pads' pins on TopMetal2 (tried again with signoff 1.6d on eco-3,
-  tu-3, signoff-8, tu-12, signoff-10 and signoff-11, same result).
+  tu-3, signoff-8, tu-12, signoff-10, signoff-11 and signoff-12, same result).
   `scripts/check_routing_layers.tcl` stands in: every signal and clock wire
   and via of the routed database lies on Metal1 to Metal5, the bond-pad
   connections aside. It runs in `make signoff`, passes on signoff-10 and
@@ -140,20 +136,23 @@ Closed:
 
 Open:
 
-- signoff-11 is SIGNOFF FAIL, so main's layout is not signed off and no
-  release is declared on it:
-    - clocks: four clock pins on one leaf net of the pixel output tree (the
-    output side's new catch flop, the first stage of its reset synchronizer
-    and two write-pointer synchronizer flops) read up to 199.4 ps at typical
-    against 150 ps. The clock round in main's flow clears them on a copy
-    (clk-2); a full sign-off with it has not been run.
+- Main's layout (signoff-12) is not signed off and no release is declared on
+  it. Its sign-off run had not ended when this was written (DRC still
+  running); signoff-11, the same RTL without the clock round and the density
+  fill mend, is SIGNOFF FAIL on the clock slews, the fanout and the DRC fill
+  markers.
+  - DRC: the density fill now keeps its 0.42 um margin across parts of the
+    free area (2fe0a12, `make test-fill`, which fails on the earlier script
+    with 10 errors). On signoff-12's metal fill the earlier script puts the
+    one square that stood 0.24 um from another at (614.56, 614.56) um and
+    the mended one leaves it out; sign-off's DRC of that GDS had not ended.
   - electrical: the pixel input tree's root drives 16 level buffers against
-    the fanout limit of 8, under its row in `signoff/pending`. A twin driver
-    cleared it but put a pixel port register 2 ps over 0.6 ns (clk-1).
-  - DRC: two markers each of M2Fil.b and M3Fil.b (filler space 0.42 um) at
-    (614.56, 614.56) um, not traced yet.
+    the fanout limit of 8 (signoff-11 and signoff-12), under its row in
+    `signoff/pending`. A twin driver cleared it but put a pixel port register
+    2 ps over 0.6 ns (clk-1).
   - The project's clock report: core clock skew 0.686 ns at slow against
-    0.6 ns (0.546 ns in release 1.1), not traced yet.
+    0.6 ns in signoff-11 (0.546 ns in release 1.1), not traced yet and not
+    read on signoff-12.
 - The two 'tool:' rows above (slew at the 20 bond pads, routing top layer):
   not signed off by the command, with the project's checks standing in.
   Only SIGNOFF PASS counts as signed off.
