@@ -859,12 +859,14 @@ stand in the sign-off pending list (``signoff/pending``) with their causes.
        ``scripts/check_bond_pads.tcl`` holds each to its pad pin
      - The bond-pad edges follow your 10 pF load and the output pad's drive,
        as the output budgets already assume. No internal pin misses.
-   * - Main's layout (signoff-11)
-     - SIGNOFF FAIL: four clock pins over the clock slew bound (199.4 ps at
-       typical against 150 ps), the pixel input tree's root at a fanout of 16
-       against 8, four fill-space markers in the DRC, and a core clock skew of
-       0.686 ns at slow against 0.6 ns in the clock report
+   * - Main's layout (signoff-12)
+     - No verdict yet: its sign-off had passed 25 checks, LVS and clocks
+       among them, with the pixel input tree's root at a fanout of 16 against
+       8 open under its pending row and the DRC not ended. The same RTL
+       without the clock round and the density fill mend (signoff-11) was
+       SIGNOFF FAIL on four clock-pin slews, that fanout and four fill-space
+       markers, with a core clock skew of 0.686 ns at slow in the clock report
      - The views in ``handoff/`` (LEF with the sized grid's supply pins,
-       Liberty, SDC) come from this layout. Use them to evaluate main's
+       Liberty, SDC) come from signoff-12's layout. Use them to evaluate main's
        supply pins and timing; build a board against release 1.1's views
        until a run of main's layout passes.
