@@ -9,16 +9,16 @@ session on the saved database. A record in this folder gives the paths, the caus
 and the fix for each run that decided something.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record`` in
-``make signoff`` (run signoff-11); ``placed.png`` and ``routed.png`` by ``make picture``
+``make signoff`` (run signoff-12); ``placed.png`` and ``routed.png`` by ``make picture``
 (``scripts/layout_picture.tcl``); ``ir_drop_vdd.png``, ``ir_drop_vss.png``,
 ``current_vdd.png`` and ``current_vss.png`` by ``scripts/power_maps.py`` from
-sign-off's supply analysis of run signoff-11; ``timing-t13.rst`` by
+sign-off's supply analysis of run signoff-12; ``timing-t13.rst`` by
 ``scripts/timing_table.py`` from t13's report, ``timing-eco-3.rst``
 from eco-3's, ``timing-tu-3.rst`` from tu-3's, ``timing-signoff-8.rst``
 from signoff-8's, ``timing-signoff-10.rst`` from signoff-10's and
-``timing-signoff-11.rst`` from signoff-11's.
-``placed.png`` and ``routed.png`` show the placed and routed layout of run
-signoff-11.
+``timing-signoff-11.rst`` from signoff-11's and ``timing-signoff-12.rst``
+from signoff-12's. ``placed.png`` and ``routed.png`` show the placed and
+routed layout of run signoff-12 (its placement repeats signoff-11's).
 
 .. list-table::
    :header-rows: 1
@@ -666,17 +666,27 @@ signoff-11.
      - signoff.rst
    * - signoff-12
      - 7a01f44
-     - ``make NUM_CORES=12`` from a clean clone of 6c25d41 (main's flow with the clock round) through the metal fill, the density fill at 2fe0a12, ``make NUM_CORES=12 signoff`` at 00a29bf; not ended when recorded: 25 checks passed (LVS 26 of 26, slack 66 of 66, clocks 29 of 29, rebuilt 8 of 8), electrical (fanout 16 and the bond pads) and routing open under their pending rows, DRC still running
-     - pass
+     - ``make NUM_CORES=12`` from a clean clone of 6c25d41 (main's flow with the clock round) through the metal fill, the density fill at 2fe0a12, ``make NUM_CORES=12 signoff`` in it at 02e1b81 (an earlier start at 00a29bf ended before its DRC); SIGNOFF OPEN with 27 checks passed: DRC clean, clocks 29 of 29, rebuilt 8 of 8; electrical (fanout 16 at the pixel input tree's root under its row, the bond pads under their 'tool:' row) and routing (top-layer 'tool:' row) open; IR 3.13 and 3.25 mV at 1.25 times, no hot spot; clock report skew 0.686 ns at slow
+     - +0.305 (func, capture, bist)
      - 0
-     - pass
+     - +0.058 (func, slow); +0.038 (func, fast)
      - 
-     - LVS 26 of 26; DRC not ended
-     - 
-     - signoff.rst
+     - 0 router markers, 0 antenna; DRC clean; LVS 26 of 26
+     - 1,264,016
+     - signoff.rst, timing-signoff-12.rst
    * - fill-old
      - 7a01f44
      - the density fill of 6c25d41 on signoff-12's metal-filled GDS at 2 threads, as a probe: the same shapes as signoff-12's fill and one more 1 um square on Metal2 and on Metal3 at (613.44, 613.44) um, 0.24 um from a 2 um square at (614.68, 614.68) um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff.rst
+   * - bond-12
+     - 7a01f44
+     - ``signoff run --only parasitics,electrical`` at 8 threads on signoff-12's build, with a scratch copy of the configuration that also names ``IO_BOND_u_pad_*/pad`` under ``[[timing.macro_pin]]``: the check stops with 'matches no macro or pad pin', as on signoff-11, so the bond pads' 'tool:' row stands
      - 
      - 
      - 

@@ -877,7 +877,15 @@ The same run found the core clock's skew at 0.686 ns at slow on extracted
 wires against 0.6 ns (insertion 2.318 to 3.004 ns), where signoff-10 read
 0.546 ns; at fast it reads 0.272 ns. Whether the spread tree or the new
 placement causes it was not traced. Its DRC also shows four fill-space
-markers at one place.
+markers at one place, which signoff-12's density fill clears.
+
+Run signoff-12, the same RTL laid out with the clock round and the mended
+density fill, gives the same figures from its maps to the last digit shown:
+3.13 mV on VDD and 3.25 mV on VSS, the same largest excesses (0.80 and
+0.71 mV, no hot spot) and branches (TopVia2 24.7%, Metal1 18.3%), and the
+same clock skew of 0.686 ns at slow. ``runs/ir_drop_vdd.png``,
+``ir_drop_vss.png``, ``current_vdd.png`` and ``current_vss.png`` are
+signoff-12's maps.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~

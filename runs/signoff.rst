@@ -724,12 +724,22 @@ signoff-12 (the clock round and the density fill mend)
 signoff-12 is ``make NUM_CORES=12`` from a clean clone of commit 6c25d41 into
 an empty build folder, through the kit's metal fill, from 16:16 to 19:38 UTC
 on 2026-12-28; then in the same clone at commit 2fe0a12 the density fill and
-GDS (19:39 to 19:46), and at commit 00a29bf ``make NUM_CORES=12 signoff``
-from 19:57; at 21:58 UTC its DRC had run 1 h 32 min and not ended, and the results recorded here stop there. Among the flow's inputs, 2fe0a12 changes only
-``scripts/density_fill.py``, and 00a29bf only the committed Liberty views,
-which this build's ``make handoff`` wrote: a first ``make signoff`` at 2fe0a12
-was stopped once its views were built and differed from signoff-11's. The
-placed database repeats signoff-11's (``make picture`` gives the same
+GDS (19:39 to 19:46). Among the flow's inputs, 2fe0a12 changes only
+``scripts/density_fill.py``. A first ``make signoff`` at 2fe0a12 was stopped
+once its views were built and differed from signoff-11's, and the views were
+committed in 00a29bf. A second, at 00a29bf from 19:57, ended before its DRC
+did. The record below is the third, ``make NUM_CORES=12 signoff`` in the same
+build at commit 02e1b81 (00a29bf with records only), from 23:58 UTC on
+2026-12-28 to 02:23 UTC on 2026-12-29: the hand-off parasitics 238 s, the
+views 115 s, the sign-off command 2 h 7 min, the last 1 h 48 min of it DRC
+alone (its decks ran from 00:23 to 02:11 UTC), and the project's scripts
+11 min. Its hand-off views
+equal the committed ones (rebuilt 8 of 8), and the checksums that its log
+shows, of the slow and typical SPEF and the typical Liberty view, repeat the
+second start's. The GDS it signed has SHA-256
+348dae89a3aaff173b88d5c9c6a44d55b4c97930f34c91f4382aa12b6ff19345.
+
+The placed database repeats signoff-11's (``make picture`` gives the same
 ``placed.png``). Synthesis to the detailed route took 1 h 11 min, the ECO
 rounds 59 min, the touch-up 40 min, the last slew round 15 min, the clock
 round 8 min, the final views and GDS 15 min (the density fill 7 min), and the
@@ -741,33 +751,45 @@ hand-off views 7 min.
    * - check
      - result
    * - design, size, structure, equivalence, RTL, crossings (13 of 13), coverage, goals
-     - pass
+     - pass; 48,415 logic cells (51,968 synthesized); lines 99.42%, branches 99.26%
    * - bench, gate-level simulation, mutants
-     - 17 of 17, 24 of 24, pass (all and control draws)
+     - 17 of 17, 24 of 24, pass: 26 of 30 (all) and 16 of 20 (control)
    * - placement, macros, grid, corners, parasitics
-     - pass
+     - pass; 73,765 placed cells, cell area 1,264,016 um2, 52.9% utilization
    * - power, IR drop
-     - pass, power 5 of 5 and IR 2 of 2 (their figures are in the run's report, which is written when the run ends)
+     - pass: 114.17 mW on the power-virus run (test=workload) at typical; drop 2.51 mV on VDD (0.209%) and 2.60 mV on VSS (0.217%) against 1.6%
    * - constraints, exceptions, sdc
      - pass
    * - LVS
      - 26 of 26
    * - DRC
-     - not finished when this was written: the item had run 1 h 32 min, and the sign-off command had not yet judged any of its decks
+     - pass, 3 of 3: 863 KLayout rules and density with no marker; the database's shapes and cells all in the GDS. No marker of M2Fil.b or M3Fil.b. The deck's 844 markers where a bond pad meets its I/O cell (Pad.fR on Metal2 to TopMetal2) lie inside the kit's black boxes and are not counted, as in every run since signoff-2
    * - antenna
      - pass
    * - slack
-     - pass, 66 of 66
+     - pass, 66 of 66: setup +0.305 ns at slow (func, capture, bist); hold +0.058 ns at slow and +0.038 ns at fast; shift hold +0.082 ns at fast; output setup +0.762 ns at slow, output hold +0.203 ns at fast (``runs/timing-signoff-12.rst``)
    * - clocks
-     - pass, 29 of 29: the four clock-pin slews of signoff-11 are gone
+     - pass, 29 of 29: the four clock-pin slews of signoff-11 are gone; pixel input port registers within 0.539 ns of their mean against 0.6 ns, shift port skew 0.674 ns against 1.2 ns
    * - electrical
      - open: the root of the pixel input tree (``clkbuf_0_u_core.pix_in_clock``) drives 16 level buffers against the fanout limit of 8, in every mode and corner, under its row in ``signoff/pending``; the 20 bond pads' slews (worst 2.812 ns at slow) under their 'tool:' row; no other pin
    * - routing
-     - the top-layer 'tool:' row only
+     - the top-layer 'tool:' row only (tried again with signoff 1.6d: the same 45 port pins on the bond pads' TopMetal2)
    * - rebuilt
      - pass, 8 of 8: the views committed in 00a29bf equal the build
 
-The verdict has not been given: the run had passed 25 checks, with electrical and routing open under their pending rows and only drc still running, and none failed. The project's scripts after the sign-off command (proofs, netlist simulations, clock report, bond-pad, floorplan and routing-layer checks, power maps) had not run, so signoff-12 gives no clock report skew. ``runs/signoff.csv`` and *Timing of signoff-11* stay signoff-11's.
+The verdict is SIGNOFF OPEN with 27 checks passed (open: routing, electrical;
+not applicable: lock, frozen, levels, faults, record). ``runs/signoff.csv`` is
+its record. Of the project's scripts, the two proofs, the five netlist
+simulations, the bond-pad checks at slow, typical and fast (each bond pad no
+slower than its pad pin: 2.811 against 3.748 ns at slow), the floorplan and
+routing-layer checks and the power maps pass. The power maps read 3.13 mV on
+VDD and 3.25 mV on VSS at 1.25 times the virus power (0.26% and 0.27% of
+1.2 V), no hot spot (largest excess 0.80 mV), and the worst branch is
+TopVia2 of VDD at 24.7% of 70% of the LEF limit (Metal1 18.3%). The clock
+report fails at slow: the core clock's registers and SRAMs spread by
+0.686 ns against 0.6 ns (2.318 to 3.004 ns of insertion), as in signoff-11;
+at fast 0.272 ns, and insertion 3.004 ns at slow and 1.339 ns at fast
+against 3.5 ns.
 
 The density fill: the script of 6c25d41, run as a probe (fill-old, not
 committed) on this build's metal-filled GDS at 2 threads, writes every shape
@@ -779,4 +801,13 @@ into two polygons that come within the margin at that corner. That is the
 place of signoff-11's four markers. The mended script leaves that square out;
 the fill counts are 433,291 squares on Metal2 and 304,199 on Metal3 (one fewer
 each), and the density figures of its log are unchanged.
+Sign-off's DRC of the GDS with the mended fill passes with no marker there.
+
+The bond pads' 'tool:' row, tried again (bond-12, not committed): a scratch
+copy of the configuration that also names ``IO_BOND_u_pad_*/pad`` under
+``[[timing.macro_pin]]``, with ``signoff run --only parasitics,electrical`` at
+8 threads on signoff-12's build, stops the electrical check with
+'matches no macro or pad pin (INSTANCE/PIN)', as on signoff-11. The routing
+top-layer 'tool:' row was tried again in signoff-12's own run, with the same
+45 port pins on TopMetal2.
 
