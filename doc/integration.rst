@@ -14,9 +14,11 @@ and the behaviour of main's RTL, which differs from it in three mends: the
 tile commit meets the spacing rule of *Langresse-STC specification*, section
 Tile-state RAMs, padded lines are paced by the output FIFO, and a datapath
 reset stops the output between words within three ``pix_out_clk`` cycles. The
-interface rules in this note are main's. Main's layout (run signoff-11) fails
-sign-off, so its views in ``handoff/`` are for evaluation only, and the
-figures below stay release 1.1's until a run of main's layout passes.
+interface rules in this note are main's. Main's layout (run signoff-12) is
+SIGNOFF OPEN, not signed off, on the fanout of the pixel input tree's root
+and the two 'tool:' items, so its views in ``handoff/`` are for evaluation
+only, and the figures below stay release 1.1's until a run of main's layout
+passes.
 Section Pending items lists every target that is still missed and what it
 means for your board. Each measured figure below names the run that gave it,
 as listed in *Runs*, and the figures stand in tables so that a later run can
@@ -860,12 +862,13 @@ stand in the sign-off pending list (``signoff/pending``) with their causes.
      - The bond-pad edges follow your 10 pF load and the output pad's drive,
        as the output budgets already assume. No internal pin misses.
    * - Main's layout (signoff-12)
-     - No verdict yet: its sign-off had passed 25 checks, LVS and clocks
-       among them, with the pixel input tree's root at a fanout of 16 against
-       8 open under its pending row and the DRC not ended. The same RTL
-       without the clock round and the density fill mend (signoff-11) was
-       SIGNOFF FAIL on four clock-pin slews, that fanout and four fill-space
-       markers, with a core clock skew of 0.686 ns at slow in the clock report
+     - SIGNOFF OPEN with 27 checks passed, DRC, LVS, slack and clocks among
+       them: the pixel input tree's root drives 16 level buffers against a
+       fanout limit of 8, open under its pending row, besides the two 'tool:'
+       items above; the project's clock report reads a core clock skew of
+       0.686 ns at slow against 0.6 ns. The same RTL without the clock round
+       and the density fill mend (signoff-11) was SIGNOFF FAIL on four
+       clock-pin slews, that fanout and four fill-space markers
      - The views in ``handoff/`` (LEF with the sized grid's supply pins,
        Liberty, SDC) come from signoff-12's layout. Use them to evaluate main's
        supply pins and timing; build a board against release 1.1's views

@@ -11,7 +11,7 @@ flow scripts and sign-off configuration, from specification to GDS.
 
 ![Routed design](runs/routed.png)
 
-IR drop at 1.25 times the power-virus power (run signoff-11): `runs/ir_drop_vdd.png`. The layout picture is signoff-12's.
+IR drop at 1.25 times the power-virus power (run signoff-12): `runs/ir_drop_vdd.png`. The layout picture is signoff-12's.
 
 Main holds the RTL of release 1.1 with three mends, each with a test that
 fails on the earlier RTL (runs/rtl-faults.rst and the RTL freeze table
@@ -27,13 +27,19 @@ its spread clock tree.
 
 Run signoff-12 laid that RTL out with main's flow and signed it off:
 `make NUM_CORES=12` from a clean clone of 6c25d41 through the metal fill
-(3 h 22 min), the density fill at 2fe0a12 and `make NUM_CORES=12 signoff` at
-00a29bf (started 19:57 UTC on 2026-12-28). The picture above is its layout. When this was written its DRC had not ended, so it has no verdict yet: 25 checks had passed, among them LVS 26 of 26, slack 66 of 66, clocks 29 of 29 and rebuilt 8 of 8, and electrical and routing stood open under their pending rows, with no check failed.
-The clock round of main's flow clears the clock slews that signoff-11 (the
-same RTL without that round) missed, and the density fill no longer puts a
-fill square within 0.42 um of another at a corner where two parts of the free
-area meet, which gave signoff-11 its four fill-space markers. Whether sign-off's DRC of signoff-12 is clean is not known yet; the project's clock report, run after the command, has not been read on it.
-No release is declared on signoff-12; the views in `handoff/` are its views.
+(3 h 22 min), the density fill at 2fe0a12, and `make NUM_CORES=12 signoff` at
+02e1b81 (2 h 25 min, ended 02:23 UTC on 2026-12-29). The picture above is
+its layout. The verdict is SIGNOFF OPEN with 27 checks passed, among them
+DRC (clean), LVS 26 of 26, slack 66 of 66, clocks 29 of 29 and rebuilt 8 of
+8. Electrical stands open on the fanout of 16 at the pixel input tree's root,
+under its row in `signoff/pending`, and on the bond pads' slew, under a
+'tool:' row; routing stands open under the other 'tool:' row. The clock
+round of main's flow clears the clock slews that signoff-11 (the same RTL
+without that round) missed, and the density fill keeps its 0.42 um margin
+where two parts of the free area meet at a corner, which clears signoff-11's
+four fill-space markers. The project's clock report still reads 0.686 ns of
+core clock skew at slow against 0.6 ns. No release is declared on
+signoff-12; the views in `handoff/` are its views.
 
 Release 1.1 (commit b7767dd, run signoff-10) is the last release: SIGNOFF
 OPEN with only the two 'tool:' rows open, on the earlier RTL and grid. See
@@ -42,31 +48,32 @@ signoff-8).
 
 ## Targets and measured results
 
-The figures come from run signoff-11 (main's RTL at commit 7a01f44, layout of
-663b827, checked at 68fcab4), except where a row names signoff-12 (the same RTL
-with main's flow, runs/signoff.rst). Timing is sign-off's, on extracted parasitics
+The figures come from run signoff-12 (main's RTL at commit 7a01f44, laid out
+at 6c25d41 with the density fill of 2fe0a12, checked at 02e1b81;
+runs/signoff.rst), except where a row names signoff-11 (the same RTL without
+the clock round). Timing is sign-off's, on extracted parasitics
 with 5% OCV, one mode and corner a session.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | func, capture and bist setup +0.304 ns, met | signoff-11 |
-| hold at slow and fast, 50 ps uncertainty | +0.058 ns at slow, +0.038 ns at fast, shift +0.084 ns at fast, met | signoff-11 |
-| skew 0.6 ns, insertion 3.5 ns from the pad | skew 0.686 ns slow, **missed**, 0.272 ns fast; insertion 3.004 ns slow, 1.339 ns fast, met | signoff-11 (scripts/clock_report.tcl) |
-| pixel input 6.5 ns max, 1.0 ns min | setup and hold met at every corner; the pixel clock's port registers within 0.540 ns of its mean against 0.6 ns | signoff-11 |
-| pixel output 4.0 ns before each edge, hold 0 | output setup +0.761 ns at slow, hold +0.203 ns at fast; met | signoff-11 |
-| clock-pin slew 150 ps at typical | 199.4 ps on 4 of 9,441 pins, **missed**, in signoff-11; met with the clock round (clocks 29 of 29) | signoff-11, signoff-12 |
-| scan shift at 25 MHz, port registers | shift port skew 0.674 ns against 1.2 ns, met | signoff-11 |
-| slew, capacitance and fanout | fanout 16 at the pixel input tree's root against 8, **missed**, under its pending row; the 20 output bond pads read 2.812 ns at slow against 0.75 ns under a 'tool:' row, with `scripts/check_bond_pads.tcl` passing at every corner; every other pin met | signoff-11 |
-| one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | signoff-11 bench |
-| corrected pixel within two line times plus 44 core cycles | worst 29.2 core cycles beyond two line times | signoff-11 bench (test=latency) |
-| tile commit within 200 core cycles, 16 x C + 32 without pixels | bit 6 clear and output as the model at the rule's spacing (cases commit_blanking, commit_spacing, commit_corners) | signoff-11 bench (test=histogram) |
-| static IR drop 2% at 1.25 times the power-virus power, no hot spot | VDD 3.13 mV (0.26%), VSS 3.25 mV (0.27%), no hot spot (largest excess 0.80 mV) | signoff-11 (scripts/power_maps.py) |
-| current density under 70% of the LEF's DC limits at that power | worst TopVia2 of VDD at 24.7% of that bound, Metal1 18.3% | signoff-11 (scripts/power_maps.py) |
-| about 31,000 cells | 51,968 synthesized at radius 6; 73,763 placed cells | signoff-11, synth-radius |
-| 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.9% | signoff-11 |
-| bench, coverage, mutants | bench 17 of 17 items on RTL and 24 of 24 on the netlists, coverage passes (99.42% of lines, 99.26% of branches), mutants 26 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-11 |
-| DRC, LVS, GDS with seal ring and fill | signoff-11: DRC **missed**, 2 markers each of M2Fil.b and M3Fil.b at (614.56, 614.56) um; signoff-12 (density fill of 2fe0a12): the fill square there is gone (probe fill-old, runs/signoff.rst), DRC not finished yet, LVS 26 of 26, antenna clean | signoff-11, signoff-12 |
-| power | 114.17 mW on the power-virus run | signoff-11 |
+| core clock 115 MHz (8.696 ns) at the slow corner, 3% setup uncertainty | func, capture and bist setup +0.305 ns, met | signoff-12 |
+| hold at slow and fast, 50 ps uncertainty | +0.058 ns at slow, +0.038 ns at fast, shift +0.082 ns at fast, met | signoff-12 |
+| skew 0.6 ns, insertion 3.5 ns from the pad | skew 0.686 ns slow, **missed**, 0.272 ns fast; insertion 3.004 ns slow, 1.339 ns fast, met | signoff-12 (scripts/clock_report.tcl) |
+| pixel input 6.5 ns max, 1.0 ns min | setup and hold met at every corner; the pixel clock's port registers within 0.539 ns of its mean against 0.6 ns | signoff-12 |
+| pixel output 4.0 ns before each edge, hold 0 | output setup +0.762 ns at slow, hold +0.203 ns at fast; met | signoff-12 |
+| clock-pin slew 150 ps at typical | 123.15 ps, 0 of 9,441 pins over, met with the clock round (clocks 29 of 29); 199.4 ps on 4 pins in signoff-11 without it | signoff-12, signoff-11 |
+| scan shift at 25 MHz, port registers | shift port skew 0.674 ns against 1.2 ns, met | signoff-12 |
+| slew, capacitance and fanout | fanout 16 at the pixel input tree's root against 8, **missed**, under its pending row; the 20 output bond pads read 2.812 ns at slow against 0.75 ns under a 'tool:' row, with `scripts/check_bond_pads.tcl` passing at every corner; every other pin met | signoff-12 |
+| one pixel pair per core cycle | `FIGURE throughput_pct 100.00` at the 10 ns pair rate | signoff-12 bench |
+| corrected pixel within two line times plus 44 core cycles | worst 29.2 core cycles beyond two line times | signoff-12 bench (test=latency) |
+| tile commit within 200 core cycles, 16 x C + 32 without pixels | bit 6 clear and output as the model at the rule's spacing (cases commit_blanking, commit_spacing, commit_corners) | signoff-12 bench (test=histogram) |
+| static IR drop 2% at 1.25 times the power-virus power, no hot spot | VDD 3.13 mV (0.26%), VSS 3.25 mV (0.27%), no hot spot (largest excess 0.80 mV) | signoff-12 (scripts/power_maps.py) |
+| current density under 70% of the LEF's DC limits at that power | worst TopVia2 of VDD at 24.7% of that bound, Metal1 18.3% | signoff-12 (scripts/power_maps.py) |
+| about 31,000 cells | 51,968 synthesized at radius 6; 73,765 placed cells | signoff-12, synth-radius |
+| 52% utilization, outline frozen at RTL freeze | core 1900.80 x 2850.12 um, die 2661.12 x 3613.68 um (9,616,436 um2); 52.9% | signoff-12 |
+| bench, coverage, mutants | bench 17 of 17 items on RTL and 24 of 24 on the netlists, coverage passes (99.42% of lines, 99.26% of branches), mutants 26 of 30 (all, 26 needed) and 16 of 20 (control) | signoff-12 |
+| DRC, LVS, GDS with seal ring and fill | DRC clean (863 rules and density), LVS 26 of 26, antenna clean; signoff-11 missed DRC with 2 markers each of M2Fil.b and M3Fil.b at (614.56, 614.56) um, which the density fill of 2fe0a12 clears | signoff-12, signoff-11 |
+| power | 114.17 mW on the power-virus run | signoff-12 |
 | hand-off views | built by `make signoff`; the committed LEF, Liberty and SDC equal the build (rebuilt 8 of 8) | signoff-12 |
 
 Two items of the sign-off command cannot serve this padded die, and stay
@@ -78,17 +85,18 @@ check standing in:
   tu-3, signoff-8, tu-12, signoff-10, signoff-11 and signoff-12, same result).
   `scripts/check_routing_layers.tcl` stands in: every signal and clock wire
   and via of the routed database lies on Metal1 to Metal5, the bond-pad
-  connections aside. It runs in `make signoff`, passes on signoff-10 and
-  signoff-11, and fails on a TopMetal1 segment added to one net.
+  connections aside. It runs in `make signoff`, passes on signoff-10,
+  signoff-11 and signoff-12, and fails on a TopMetal1 segment added to one net.
 - Slew at the bond pads: the command judges the output nets' bond pads
   against the design's 0.75 ns slew bound, and refuses them under
-  `[[timing.macro_pin]]` ('matches no macro or pad pin'), where the output
+  `[[timing.macro_pin]]` ('matches no macro or pad pin', tried again with
+  signoff 1.6d on signoff-12 in probe bond-12), where the output
   pads' own pins on the same nodes are listed for the 10 pF board load.
   `scripts/check_bond_pads.tcl` stands in for those pins: each bond pad must
   see an edge no slower than its listed pad pin at slow, typical and fast.
-  It runs in `make signoff`, passes on signoff-10 and signoff-11, and fails
-  when 2 kOhm is put between a pad and its bond pad. No other pin's slew
-  misses in either run.
+  It runs in `make signoff`, passes on signoff-10, signoff-11 and
+  signoff-12, and fails when 2 kOhm is put between a pad and its bond pad.
+  No other pin's slew misses in any of these runs.
 
 ## RTL freeze
 
@@ -116,49 +124,50 @@ Closed:
   checkout to a GDS with the kit's seal ring, metal fill and the project's
   density fill, at the frozen outline, with the timing ECO, its touch-up
   round and the last slew round in the chain: release 1.1 (signoff-10,
-  SIGNOFF OPEN with only the two 'tool:' rows) and main's RTL (signoff-11).
+  SIGNOFF OPEN with only the two 'tool:' rows) and main's RTL (signoff-11,
+  and signoff-12 with main's flow).
+- DRC of main's layout: signoff-12's GDS, with the density fill of 2fe0a12,
+  passes sign-off's DRC (863 rules and density) with no marker, where
+  signoff-11 had two markers each of M2Fil.b and M3Fil.b. The fill keeps its
+  0.42 um margin across parts of the free area, and `make test-fill` fails on
+  the earlier script with 10 errors.
+- Clock-pin slew: the clock round of main's flow leaves the worst clock pin
+  at 123.15 ps at typical against 150 ps (clocks 29 of 29 on signoff-12).
 - Main's RTL: the tile commit meets the specification's spacing rule, padded
   lines lose no word, and the output stops between words at a datapath reset.
   The tests of each fail on the earlier RTL and pass on main (bench 17 of 17,
-  the launch-input proof), and signoff-11's bench, gate-level runs,
+  the launch-input proof), and signoff-12's bench, gate-level runs,
   equivalence, RTL match, crossings and LVS pass on its layout.
-- Timing of signoff-11: setup and hold in every mode at every corner, the
+- Timing of signoff-12: setup and hold in every mode at every corner, the
   pixel input and output budgets, and the pixel and shift port registers.
-- Power-virus hot spots: sign-off's maps of signoff-11's routed layout, on
+- Power-virus hot spots: sign-off's maps of signoff-12's routed layout, on
   the sized grid, supply-pad straps, row-end feeders and spread clock cells,
   read 3.13 and 3.25 mV at 1.25 times with no hot spot by the
   specification's criterion (10.22 and 9.48 mV in release 1.1), and the
   worst branch at 24.7% of 70% of the LEF limit.
 - Views that repeat: every GDS of the chain and the hand-off SPEF are
   written with a fixed date (runs gds-x, gds-y, gds-a and gds-b,
-  runs/handoff.rst), and signoff-11's sign-off step rebuilt the views that
-  its build had written, with equal checksums.
+  runs/handoff.rst), and the sign-off steps of signoff-11 and signoff-12
+  rebuilt the views that their builds had written, with equal checksums.
 
 Open:
 
-- Main's layout (signoff-12) is not signed off and no release is declared on
-  it. Its sign-off run had not ended when this was written (DRC still
-  running); signoff-11, the same RTL without the clock round and the density
-  fill mend, is SIGNOFF FAIL on the clock slews, the fanout and the DRC fill
-  markers.
-  - DRC: the density fill now keeps its 0.42 um margin across parts of the
-    free area (2fe0a12, `make test-fill`, which fails on the earlier script
-    with 10 errors). On signoff-12's metal fill the earlier script puts the
-    one square that stood 0.24 um from another at (614.56, 614.56) um and
-    the mended one leaves it out; sign-off's DRC of that GDS had not ended.
+- Main's layout (signoff-12) is SIGNOFF OPEN, not signed off, and no release
+  is declared on it:
   - electrical: the pixel input tree's root drives 16 level buffers against
     the fanout limit of 8 (signoff-11 and signoff-12), under its row in
     `signoff/pending`. A twin driver cleared it but put a pixel port register
     2 ps over 0.6 ns (clk-1).
   - The project's clock report: core clock skew 0.686 ns at slow against
-    0.6 ns in signoff-11 (0.546 ns in release 1.1), not traced yet and not
-    read on signoff-12.
+    0.6 ns in signoff-11 and signoff-12 (0.546 ns in release 1.1), not traced
+    yet.
 - The two 'tool:' rows above (slew at the 20 bond pads, routing top layer):
   not signed off by the command, with the project's checks standing in.
   Only SIGNOFF PASS counts as signed off.
 - On VDD the drop built up inside the core read 94% of release 1.1's by the
   specification's measure from the nearest pad's ring entry in the estimate
-  (virus-9); it was not measured again on signoff-11's maps.
+  (virus-9); it was not measured again on the maps of signoff-11 or
+  signoff-12.
 - The cut layers' DC current limits in the technology LEF may be meant per
   square um of cut rather than per cut as `scripts/power_maps.py` reads them
   (doc/design_review.rst, G9). Not settled.
